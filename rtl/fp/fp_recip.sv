@@ -31,8 +31,25 @@ module fp_recip (
 
   // Issue rate check, in simulation only
 `ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && |phase[6:0]) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n && in_valid && |phase[6:0]) begin
       $error("fp_recip: operand offered within 8 cycles of the previous one");
     end
   end

@@ -189,8 +189,8 @@ module cmac_sched (
   logic        job_is_lead [2];
   logic        job_is_last [2];
   logic [5:0]  job_i [2];
-  logic [63:0] job_data [2];
-  logic [63:0] job_scale [2];
+  logic [1:0][63:0] job_data;
+  logic [1:0][63:0] job_scale;
   logic [2:0]  job_wait [2];
   logic [2:0]  job_c_low [2];
   logic [4:0]  job_cols [2];
@@ -269,8 +269,10 @@ module cmac_sched (
 
   // The word and its scaled value of each entry, gated groups of 64
   for (genvar e = 0; e < 2; e++) begin : g_job
-    logic data_clk;
-    logic scale_clk;
+    logic        data_clk;
+    logic        scale_clk;
+    logic [63:0] data;
+    logic [63:0] scale;
 
     clock_gate u_data_gate (
       .clk         (clk),
@@ -280,8 +282,10 @@ module cmac_sched (
     );
 
     always_ff @(posedge data_clk) begin
-      job_data[e] <= job_word;
+      data <= job_word;
     end
+
+    assign job_data[e] = data;
 
     clock_gate u_scale_gate (
       .clk         (clk),
@@ -291,8 +295,10 @@ module cmac_sched (
     );
 
     always_ff @(posedge scale_clk) begin
-      job_scale[e] <= {lane_result[0], lane_result[1]};
+      scale <= {lane_result[0], lane_result[1]};
     end
+
+    assign job_scale[e] = scale;
   end
 
   always_ff @(posedge clk) begin
@@ -584,10 +590,11 @@ module cmac_sched (
 
   // Own Gram column values of the running column (col_word), and the
   // pivot row or Gram row of the running column (row_word). Each word is a
-  // gated group of 64 registers.
+  // gated group of 64 registers. The words are packed arrays, so that no
+  // reader takes them for a memory with eight write clocks.
 
-  logic [63:0] row_word [8];
-  logic [63:0] col_word [8];
+  logic [7:0][63:0] row_word;
+  logic [7:0][63:0] col_word;
   logic        col_load;
   logic [2:0]  col_index;
   logic        row_load;
@@ -598,8 +605,10 @@ module cmac_sched (
   assign col_index = 3'((head_row - {3'd0, tile_index}) >> 3);
 
   for (genvar e = 0; e < 8; e++) begin : g_word
-    logic col_clk;
-    logic row_clk;
+    logic        col_clk;
+    logic        row_clk;
+    logic [63:0] col;
+    logic [63:0] row;
 
     clock_gate u_col_gate (
       .clk         (clk),
@@ -609,8 +618,10 @@ module cmac_sched (
     );
 
     always_ff @(posedge col_clk) begin
-      col_word[e] <= job_data[job_next];
+      col <= job_data[job_next];
     end
+
+    assign col_word[e] = col;
 
     clock_gate u_row_gate (
       .clk         (clk),
@@ -620,8 +631,10 @@ module cmac_sched (
     );
 
     always_ff @(posedge row_clk) begin
-      row_word[e] <= row_data;
+      row <= row_data;
     end
+
+    assign row_word[e] = row;
   end
 
   // Operation of this cycle

@@ -570,8 +570,26 @@ module rzfp_tile (
 
   // Checks
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && reset_n) begin
       assert (!(seq_h_active && cm_h_read) && !(seq_h_write[0] && cm_h_write))
         else $error("H port shared by the sequencer and the lanes in one cycle");
       assert (!(seq_g_read[0] && cm_g_read[1]) && !(seq_g_write[0] && cm_g_write[1]))
@@ -584,6 +602,7 @@ module rzfp_tile (
         else $error("G port 0 write shared in one cycle");
     end
   end
+`endif
 
   logic unused;
 

@@ -251,8 +251,26 @@ module tile_mem (
 
   // Checks
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(stage_write && stage_read))
         else $error("staging read and load write in one cycle");
       for (int b = 0; b < 4; b++) begin
@@ -263,5 +281,6 @@ module tile_mem (
       end
     end
   end
+`endif
 
 endmodule

@@ -1,7 +1,7 @@
 Coreopsis-RZFP integration notes
 ================================
 
-Coreopsis-RZFP is delivered as one hardened block of 624 x 298 um in ASAP7.
+Coreopsis-RZFP is delivered as one hardened block of 624 x 293.2 um in ASAP7.
 It holds eight tiles and the top spine, routes signals on M1 to M7, and
 takes its supply from an M8 and M9 mesh that the chip feeds through a bump
 array over the block. These notes give what the chip needs at the block's
@@ -17,8 +17,8 @@ trunk can rise straight through the midline channel.
 ==================================  =====  ========================  ==========
 ports                               edge   span (um)                 layers
 ==================================  =====  ========================  ==========
-ch_valid, ch_data, ch_ready         west   y = 121 to 177 (spine)    M4, M6
-pc_valid, pc_data, pc_ready         east   y = 121 to 177 (spine)    M4, M6
+ch_valid, ch_data, ch_ready         west   y = 118.6 to 174.6        M4, M6
+pc_valid, pc_data, pc_ready         east   y = 118.6 to 174.6        M4, M6
 AHB-Lite (hclk, hresetn, h*, irq)   north  x = 307 to 317 (midline)  M5, M7
 clk                                 south  x = 312                   M7
 rst_n, scan_en, test_mode,          south  x = 307 to 317 (midline)  M5, M7

@@ -408,28 +408,32 @@ after four passes        capped flag is set
 Floorplan
 ---------
 
-The die is a landscape rectangle of about 624 x 298 um with two rows of four
-tiles around a central spine. Tiles are 146 x 116 um, sized at 62%
-utilization over the tile core, counting cells, taps and macros. Channels
-between tiles are 10 um, the die edge margin is 5 um, and the spine runs from
-y = 121 to 177 um.
+The die is a landscape rectangle of 624 x 293.2 um (0.183 mm2) with two rows
+of four tiles around a central spine. Tiles are 146 x 113.6 um, fixed at RTL
+freeze at 62% utilization over the tile core, counting cells, taps and
+macros. Channels between tiles are 10 um, the die edge margin is 5 um, and
+the spine runs from y = 118.6 to 174.6 um.
 
 =======  ==========================  ===========
 tile     lower left corner (um)      orientation
 =======  ==========================  ===========
-0 to 3   (5,177) (161,177)           R0
-         (317,177) (473,177)
+0 to 3   (5,174.6) (161,174.6)       R0
+         (317,174.6) (473,174.6)
 4 to 7   (473,5) (317,5)             R180
          (161,5) (5,5)
 =======  ==========================  ===========
 
-The first syntheses of the tile RTL (runs r03 and r09) put cells, taps and
-memories at 62.4% and 53.3% of the planned 144.88 x 114.75 um core, so the
-146 x 116 um outline holds. These are early figures on RTL that was still
-changing. The outline is set again from the frozen RTL. Scan flops and
-placement repair then add 5 to 7 points, and the floorplan check allows at
-most 72% after placement, which leaves room for the clock tree and hold
-buffers.
+The outline was first sized from synthesis, which put cells, taps and
+memories at 53.3% of a 144.92 x 114.75 um core (run r09). At RTL freeze it is
+fixed from the routed tile instead, because scan flops, the clock tree and
+timing and hold repair add some 7 points to the synthesized figure. The
+routed tile of run r13 holds 10,094 um2 of cells, taps and memories, 60.7%
+of that core. We keep the width, which the memory columns and the staging
+pair set, and take the core height down to 416 rows (112.32 um), so the same
+area fills 62.0% of a 144.92 x 112.32 um core. The die then follows from the
+tiles: 5 + 4 x 146 + 3 x 10 + 5 = 624 um wide and 5 + 113.6 + 56 + 113.6 + 5
+= 293.2 um tall, with the 56 um spine between the rows. The floorplan check
+allows at most 72% after placement.
 
 The ring runs from tile 0 to 7 and back to 0, left to right along the top
 row and right to left along the bottom row, so every hop is short with the
@@ -437,7 +441,7 @@ bottom row turned by 180 degrees. Links 3 to 4 and 7 to 0 cross the spine
 at the ends, and links 1 to 2 and 5 to 6 cross the midline.
 
 The process and thermal monitor needs a 40 x 40 um keep-out with no cells
-and no routing on M1 to M7. It is centred at (156, 149), a quarter of the die
+and no routing on M1 to M7. It is centred at (156, 146.6), a quarter of the die
 width from the west edge, on the spine. The spine buses pass it in the 8 um
 strips above and below it, or over tiles 0, 1, 6 and 7 on M6 and M7.
 
@@ -453,9 +457,9 @@ Clock
 -----
 
 The root pin is at (312, 0), mid-south. A trunk on M7 rises through the
-midline channel to the spine centre at (312, 149). The H-tree then branches
+midline channel to the spine centre at (312, 146.6). The H-tree then branches
 on M6 to x = 156 and 468, again to the column centres x = 78, 234, 390 and
-546, and ends in M7 stubs to the eight tile clock pins at y = 121 and 177.
+546, and ends in M7 stubs to the eight tile clock pins at y = 118.6 and 174.6.
 The left branch point falls inside the keep-out, so the left arms jog 24 um
 north around it and back. The right arms carry the same 48 um of extra wire,
 so every root-to-tap path has the same length, layers and buffers. The spine

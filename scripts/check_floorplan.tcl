@@ -122,7 +122,9 @@ proc through_buffers {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+      # Buffers, and the gate of scan_en in front of each scan output
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+          && ![regexp {^scan_out_[0-9]+_gate$} [$inst getName]]} continue
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $found} {
           lappend found [$out getNet]
@@ -342,7 +344,8 @@ if {$level eq "tile"} {
   check [expr {$util_rows <= 60.0}] [format "top cells fill %.1f%% of the rows, at most 60%%" $util_rows]
 
   # Tiles at their places, in ring order
-  set step [expr {146.0 + $channel}]
+  set tile_master [[$block findInst u_tile0] getMaster]
+  set step [expr {[um [$tile_master getWidth]] + $channel}]
   set expected {}
   for {set t 0} {$t < 4} {incr t} {
     dict set expected u_tile$t [list [expr {$margin + $t * $step}] $spine_top R0]

@@ -152,6 +152,7 @@ proc pair_synchronizers {order} {
 # Stitch the scan flops clocked from one root into chains between the given
 # ports, cut from one serpentine so each chain covers its own area.
 proc scan_stitch {root chains {band 10.0}} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
@@ -199,7 +200,19 @@ proc scan_stitch {root chains {band 10.0}} {
         }
       }
     }
-    $out connect $previous
+
+    # The chain's last flop has no reset, so the output is gated by scan_en
+    # and stays low in the functional mode
+    set stem [string map {[ _ ] {}} $scan_out]
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] ${stem}_gate]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net scan_en]
+    set net [odb::dbNet_create $block ${stem}_gated]
+    [$gate findITerm Y] connect $net
+    $out connect $net
+    set box [[lindex $members end] getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
     puts "scan: chain $scan_in -> $scan_out, [llength $members] flops"
   }
 }

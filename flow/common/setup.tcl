@@ -37,4 +37,13 @@ proc read_constraints {sdc} {
   read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+
+  # scan_en reaches each scan output through its output gate alone. Half a
+  # cycle in and half out leave that path no time, and it never carries
+  # data: sign-off holds scan_en at 0 in the functional mode and at 1 in the
+  # shift mode.
+  set scan_outputs [get_ports -quiet scan_out*]
+  if {[llength $scan_outputs]} {
+    set_false_path -from [get_ports scan_en] -to $scan_outputs
+  }
 }

@@ -11,10 +11,11 @@ set design rzfp_tile
 set build $::env(BUILD)/tile
 set sdc constraints/tile_func.sdc
 
-# Outline, sized in the plan at 62% utilization. The core keeps two rows and
-# ten sites clear of the edge for the ports.
-set die_area {0 0 146 116}
-set core_area {0.54 0.54 145.46 115.29}
+# Outline, fixed at RTL freeze so that the routed tile's cells, taps and
+# memories fill 62% of the core. The core keeps two rows and ten sites clear
+# of the edge for the ports.
+set die_area {0 0 146 113.6}
+set core_area {0.54 0.54 145.46 112.86}
 set row_height 0.27
 set site_width 0.054
 

@@ -10,11 +10,13 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 offset puts the outermost pairs in the spine over the tiles, so the
-# M5 straps end at the last rows, 2 um from the tiles' pins. At an offset of
-# 1.5 a pair lay 0.2 um above the south tiles, and the M5 straps down to it
-# covered pins that the router then could not reach.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
+# The M6 pairs start 0.52 um below the south tiles' north edge, so the
+# outermost pairs in the spine lie over the tiles and the M5 straps end at
+# the last rows, 2 um from the tiles' pins. A pair 0.2 um above the south
+# tiles, or one over the north tiles' pins, left pins that the router could
+# not reach.
+set m6_offset [expr {fmod($spine_bottom - 0.52 - [lindex $core_area 1], 5.4)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 3.0
 # The mesh carries 0.4 W, and M8 and M9 straps are 2 um at most. M8 has a
 # strap of each net every 20 um (VSS on y = 10 + 20k, VDD on 20 + 20k). M9

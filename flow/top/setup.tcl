@@ -22,16 +22,16 @@ read_liberty $tile_views/rzfp_tile_$corner.lib
 
 # Outline: two rows of four tiles around the spine, 5 um edge margin and
 # 10 um channels
-set die_area {0 0 624 298}
-set core_area {1.08 1.08 622.92 296.91}
+set die_area {0 0 624 293.2}
+set core_area {1.08 1.08 622.92 292.11}
 set margin 5
 set channel 10
-set spine_bottom 121
-set spine_top 177
+set spine_bottom 118.6
+set spine_top 174.6
 
 # Keep-out for the process and thermal monitor: no cells and no wires on
 # M1 to M7
-set keepout {136 129 176 169}
+set keepout {136 126.6 176 166.6}
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # Midline channel between columns 1 and 2, which carries the AHB ports north

@@ -18,5 +18,6 @@ synthesize = mkdir -p $(1) && \
 PNR_EFFORT ?= normal
 layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -effort $(PNR_EFFORT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-# $(call equivalence,FOLDER,TOP,CLOCKS,BLACKBOXES,LIBS,SOURCES)
-equivalence = tools/eqcheck.sh $(1) $(2) "$(3)" "$(4)" "$(5)" $(6)
+# $(call equivalence,FOLDER,STAGE,TOP,CLOCKS,BLACKBOXES,LIBS,SOURCES): STAGE is
+# synth or final, the netlist FOLDER/STAGE.v
+equivalence = tools/eqcheck.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)

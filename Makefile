@@ -9,14 +9,16 @@ export BUILD THREADS PLATFORM_DIR
 include tools/tools.mk
 
 .PHONY: all ci test-model test-units bench synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
-  early equivalence equivalence-tile equivalence-top check-floorplan check-floorplan-fails counts images bumps ir-estimate clean FORCE
+  early equivalence equivalence-tile equivalence-top equivalence-final equivalence-final-tile equivalence-final-top \
+  check-floorplan check-floorplan-fails counts images bumps ir-estimate clean FORCE
 all: place-tile place-top
 
 # Every landing: model and unit benches, the sign-off command's function
-# checks, both levels to placement, early sign-off, equivalence and the
-# floorplan check
+# checks, both levels to placement with early sign-off, equivalence and the
+# floorplan check, then both levels through routing and the ECO, the gate on
+# the routed databases and equivalence of the final netlists
 ci: test-model test-units bench synth-tile place-tile synth-top place-top early equivalence check-floorplan \
-  check-floorplan-fails
+  check-floorplan-fails eco-tile handoff eco-top check-routed check-routed-fails equivalence-final
 	@echo "ci: every stage passed"
 
 # Reference model and FP32 primitives
@@ -31,10 +33,12 @@ test-units:
 	tb/top/run_core_units.sh
 	tb/top/run_bus_side.sh
 
-# The testbench and its mutants through the sign-off command, at both levels
+# The testbench, its mutants and its coverage through the sign-off command,
+# at both levels
+BENCH_CHECKS = lock,design,bench,mutants,coverage
 bench:
-	signoff run signoff/top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top.bench -j $(THREADS)
-	signoff run signoff/tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tile.bench -j $(THREADS)
+	signoff run signoff/top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top.bench -j $(THREADS)
+	signoff run signoff/tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tile.bench -j $(THREADS)
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).
 RTL ?= rtl
@@ -136,12 +140,19 @@ early: $(TILE)/place.odb $(TOP)/place.odb
 	signoff run signoff/top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/top.early -j $(THREADS) \
 	  -D tile_views=$(TILE)/views
 
-# Equivalence of each synthesized netlist with its RTL
+# Equivalence with the RTL of each synthesized netlist, and of each final
+# netlist after routing and the ECO
 equivalence: equivalence-tile equivalence-top
 equivalence-tile: $(TILE)/synth.v
-	@$(call equivalence,$(TILE),rzfp_tile,clk,,$(SLOW_LIBS),$(TILE_RTL))
+	@$(call equivalence,$(TILE),synth,rzfp_tile,clk,,$(SLOW_LIBS),$(TILE_RTL))
 equivalence-top: $(TOP)/synth.v
-	@$(call equivalence,$(TOP),rzfp_top,clk hclk,rzfp_tile,$(SLOW_LIBS),$(TOP_RTL))
+	@$(call equivalence,$(TOP),synth,rzfp_top,clk hclk,rzfp_tile,$(SLOW_LIBS),$(TOP_RTL))
+
+equivalence-final: equivalence-final-tile equivalence-final-top
+equivalence-final-tile: $(TILE)/final.odb
+	@$(call equivalence,$(TILE),final,rzfp_tile,clk,,$(SLOW_LIBS),$(TILE_RTL))
+equivalence-final-top: $(TOP)/final.odb
+	@$(call equivalence,$(TOP),final,rzfp_top,clk hclk,rzfp_tile,$(SLOW_LIBS),$(TOP_RTL))
 
 # Placed levels against the floorplan and scan targets
 check_floorplan = LEVEL=$(1) DEF=$(2) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(3) 2>&1; \
@@ -191,12 +202,14 @@ ir-estimate: $(TILE)/place.odb $(TOP)/place.odb
 
 # Supply feed points under the top's bumps, for the drop analysis
 bumps: signoff/top_bumps.toml
-signoff/top_bumps.toml: scripts/bump_sources.py
+signoff/top_bumps.toml: scripts/bump_sources.py flow/top/setup.tcl
 	python3 scripts/bump_sources.py $@
 
 # Only the flow's own outputs: the level folders also hold simulation builds
-FLOW_OUTPUTS = synth.* synth_* stages floorplan.* place.* views views.* reports equivalence *.log *.hash
+FLOW_OUTPUTS = synth.* synth_* stages floorplan.* place.* views views.* cts.* groute.* route.* route_rc route_rc.* \
+  final.* gds.* handoff reports equivalence equivalence_* *.log *.hash
 clean:
-	rm -rf $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/,$(FLOW_OUTPUTS))) $(COUNTS) $(BUILD)/tests
+	rm -rf $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/,$(FLOW_OUTPUTS))) $(COUNTS) $(BUILD)/tests \
+	  $(BUILD)/checks $(BUILD)/clock_figures
 
 FORCE:

@@ -6,8 +6,8 @@ CHECKS = $(BUILD)/checks
 TESTS = $(BUILD)/tests
 CHECK_DBS = $(TILE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
 
-.PHONY: checks checks-fail check-unknowns check-scan flat-timing check-shares \
-  check-unknowns-fails check-scan-fails flat-timing-fails check-shares-fails
+.PHONY: checks checks-fail check-unknowns check-scan flat-timing check-shares check-routed \
+  check-unknowns-fails check-scan-fails flat-timing-fails check-shares-fails check-routed-fails
 
 # $(call both_levels,COMMAND): COMMAND LEVEL NETLIST TILE NETLIST, for the tile
 # and the top, both run
@@ -49,7 +49,7 @@ checks: $(CHECK_DBS)
 	( $(run_shares) ) || status=1; \
 	exit $$status
 
-checks-fail: check-unknowns-fails check-scan-fails flat-timing-fails check-shares-fails
+checks-fail: check-unknowns-fails check-scan-fails flat-timing-fails check-shares-fails check-routed-fails
 
 # Each check must fail on an input broken on purpose, and for that reason.
 # $(call must_fail,CHECK,COMMAND,LOG,LINE THAT THE FAILURE SHOWS)
@@ -86,3 +86,35 @@ check-shares-fails: $(TILE)/place.odb
 	@DEF=$(TILE)/place.def OUT=$(TESTS)/tile_shares.def openroad -exit -no_init -no_splash \
 	  tests/cases/check_shares/break_tile.tcl > $(TESTS)/break_shares.log 2>&1 || { tail -5 $(TESTS)/break_shares.log; exit 1; }
 	@$(call must_fail,check_shares,LEVEL=tile DEF=$(TESTS)/tile_shares.def openroad -exit -no_init -no_splash scripts/check_shares.tcl,$(TESTS)/check_shares.log,^FAIL: (hold buffers|SLVT cells|utilization))
+
+# The last routed database of each level, with its parasitics and the
+# router's reports. DB, SPEF, REPORTS, SDC and PENDING name other inputs.
+# $(call check_routed,LEVEL,LOG)
+check_routed = ( LEVEL=$(1) TILE_VIEWS=$(HANDOFF) $(call layout,scripts/check_routed.tcl,$(2)) > /dev/null ); \
+  result=$$?; grep -E '^(pass|FAIL|pending|note|check_routed)' $(2); \
+  test $$result -eq 0 && grep -q '^check_routed $(1): PASS' $(2)
+
+check-routed: $(TILE)/final.odb $(TOP)/final.odb
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(call check_routed,tile,$(CHECKS)/routed_tile.log) || status=1; \
+	$(call check_routed,top,$(CHECKS)/routed_top.log) || status=1; \
+	exit $$status
+
+# A routed tile broken once in each way that the gate judges. Every fault
+# must be named, and the planted hold miss, which the test's own pending list
+# holds, must pass as pending.
+BROKEN_ROUTED = $(TESTS)/check_routed
+ROUTED_FAULTS = '^FAIL: macro placed' '^FAIL: macro fixed' '^FAIL: macro inside' '^FAIL: macro overlap' \
+  '^FAIL: supply pins on VDD' '^FAIL: routing' '^FAIL: router report final_check' '^FAIL: constraints: [1-9]' \
+  '^FAIL: check_setup: .*unconstrained endpoint' '^FAIL: setup/func/SS' '^pending: hold/func/FF'
+check-routed-fails: $(TILE)/final.odb
+	@rm -rf $(BROKEN_ROUTED) && mkdir -p $(BROKEN_ROUTED)
+	@OUT=$(BROKEN_ROUTED) $(call layout,tests/cases/check_routed/break_tile.tcl,$(BROKEN_ROUTED)/break.log)
+	@if ( export DB=$(BROKEN_ROUTED)/final.odb REPORTS=$(BROKEN_ROUTED)/reports SDC=$(BROKEN_ROUTED)/tile_func.sdc \
+	    PENDING=$(BROKEN_ROUTED)/pending; $(call check_routed,tile,$(BROKEN_ROUTED)/check.log) ) > $(BROKEN_ROUTED)/lines.log; then \
+	  echo "check_routed passed a broken tile"; exit 1; fi
+	@missed=0; for fault in $(ROUTED_FAULTS); do \
+	  grep -E -m 3 "$$fault" $(BROKEN_ROUTED)/check.log || { echo "check_routed did not report $$fault"; missed=1; }; \
+	done; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; echo "check_routed failed the broken tile on every planted fault, as it must"

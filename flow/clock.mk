@@ -12,10 +12,12 @@ $(TILE)/cts.odb: $(TILE)/cts.hash
 	@$(call layout,flow/tile/clock.tcl,$(TILE)/clock.log)
 	@cat $(TILE)/reports/cts.figures
 
-# The top is balanced to the clock insertion in the tile's views: those of
-# the tile after its tree, or the routed tile's hand-off views where
-# CLOCK_TILE_VIEWS names their folder.
-CLOCK_TILE_VIEWS ?= $(TILE)/views
+# The top is balanced to the clock insertion in the tile's views. Where the
+# top goes on to routing these are the routed tile's hand-off views, and
+# where make stops at the top's tree they are the placed tile's, so that the
+# tile need not be routed first. CLOCK_TILE_VIEWS names another folder.
+TREE_GOALS = cts-top clock-figures clock-figures-fails $(TOP)/cts.odb
+CLOCK_TILE_VIEWS ?= $(if $(filter-out $(TREE_GOALS),$(MAKECMDGOALS)),$(TILE)/handoff,$(TILE)/views)
 CLOCK_VIEW_FILES = $(addprefix $(CLOCK_TILE_VIEWS)/,rzfp_tile.lef rzfp_tile_SS.lib rzfp_tile_TT.lib rzfp_tile_FF.lib)
 
 $(eval $(call hashed,$(TOP)/cts.hash,$(TOP)/place.odb $(CLOCK_VIEW_FILES) $(TOP_FLOW) flow/top/clock.tcl,$(LAYOUT_SETTINGS)))

@@ -66,13 +66,17 @@ $(TOP)/route.odb: $(TOP)/route.hash
 	@TILE_VIEWS=$(HANDOFF) $(call layout,flow/top/route.tcl,$(TOP)/route.log)
 	@cat $(TOP)/reports/route.figures
 
+# The sign-off configurations name build/ by default
+TILE_SIGNOFF_VARS = -D build=$(TILE)
+TOP_SIGNOFF_VARS = -D build=$(TOP) -D tile=$(TILE) -D tile_views=$(HANDOFF)
+
 # Sign-off's own extraction of the routed top, on which its ECO times. The
 # flow's extraction read the hold of some spine paths up to 5 ps better.
 TOP_RC = $(TOP)/route_rc/parasitics/FF.spef
 $(eval $(call hashed,$(TOP)/route_rc.hash,$(TOP)/route.odb,))
 $(TOP_RC): $(TOP)/route_rc.hash
 	@echo "sign-off parasitics: top"
-	@signoff run signoff/top.toml --only parasitics -D stage=route --out $(TOP)/route_rc -j $(THREADS) \
+	@signoff run signoff/top.toml --only parasitics $(TOP_SIGNOFF_VARS) -D stage=route --out $(TOP)/route_rc -j $(THREADS) \
 	  > $(TOP)/route_rc.log 2>&1 || { tail -20 $(TOP)/route_rc.log; exit 1; }
 	@test -s $@
 
@@ -82,6 +86,24 @@ $(TOP)/final.odb: $(TOP)/final.hash
 	@TILE_VIEWS=$(HANDOFF) $(call layout,flow/top/eco.tcl,$(TOP)/eco.log)
 	@grep '^eco:' $(TOP)/eco.log
 	@cat $(TOP)/reports/final.figures
+
+# Views of the final top for the chip, one corner a session, with its GDS,
+# netlist, constraints and parasitics
+TOP_HANDOFF = $(TOP)/handoff
+.PHONY: handoff-top
+handoff-top: $(TOP_HANDOFF)/views.done
+
+$(eval $(call hashed,$(TOP_HANDOFF)/views.hash,$(TOP)/final.odb $(TOP)/final.gds $(HANDOFF_VIEWS) $(TOP_FLOW) constraints/top_shift.sdc flow/top/handoff.tcl,$(LAYOUT_SETTINGS)))
+$(TOP_HANDOFF)/views.done: $(TOP_HANDOFF)/views.hash
+	@echo "hand-off views: top"
+	@mkdir -p $(TOP_HANDOFF)
+	@TILE_VIEWS=$(HANDOFF) $(call layout,flow/top/handoff.tcl,$(TOP_HANDOFF)/views.log)
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner TILE_VIEWS=$(HANDOFF) $(call layout,flow/top/handoff.tcl,$(TOP_HANDOFF)/views_$$corner.log); \
+	done
+	@cp $(TOP)/final.spef $(TOP)/final.gds $(TOP_HANDOFF)/
+	@cp constraints/top_func.sdc constraints/top_shift.sdc $(TOP_HANDOFF)/
+	@touch $@
 
 # The top's GDS holds the tile's own
 $(eval $(call hashed,$(TOP)/gds.hash,$(TOP)/final.odb $(TILE)/final.gds scripts/stream_gds.py,$(CELL_GDS)))
@@ -94,12 +116,19 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 	$(PYTHON_EXE) scripts/routed_image.py --gds $(TILE)/final.gds --top rzfp_tile --out doc/tile_routed.png
 	$(PYTHON_EXE) scripts/routed_image.py --gds $(TOP)/final.gds --top rzfp_top --out doc/top_routed.png
 
-# Whole sign-off of both levels from a clean checkout: the tile first, since
-# the top takes it as a hardened block, and one run at a time for memory. The
-# top's tree is balanced to the routed tile's views. The top runs even where
-# the tile fails, and either failing fails the target.
+# Whole sign-off of both levels: every level rebuilt to GDS, ECOs included,
+# then the sign-off command at each level, one run at a time for memory, and
+# the project's own checks on the final databases. The tile goes first, since
+# the top takes it as a hardened block, and the top's tree is balanced to the
+# routed tile's views. After the build every step runs, even where one
+# before it failed, and any failure fails the target.
 signoff:
-	$(MAKE) CLOCK_TILE_VIEWS=$(HANDOFF) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds
-	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile_full -j $(THREADS); tile=$$?; \
-	signoff run signoff/top.toml --out $(BUILD)/signoff/top_full -j $(THREADS); top=$$?; \
-	test $$tile -eq 0 && test $$top -eq 0
+	$(MAKE) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds $(TOP_HANDOFF)/views.done
+	@status=0; \
+	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) || status=1; \
+	signoff run signoff/top.toml $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) || status=1; \
+	$(MAKE) CHECK_STAGE=final checks || status=1; \
+	$(MAKE) clock-figures-final || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) equivalence-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; exit $$status

@@ -62,13 +62,40 @@ RTL freeze, and a whole sign-off run from one clean rebuild.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model and unit benches, the sign-off command's function checks at both levels, both levels through placement, early sign-off, equivalence of the synthesized netlists and the floorplan check (`make ci`) |
+| `bash .ci/run` | the test command (`make ci`), described below |
 | `make place-tile place-top` | synthesis, scan and placement of both levels |
 | `make cts-tile cts-top` | the clock trees |
 | `make gds-tile gds-top` | routing, ECO and GDS of both levels |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command |
+| `make check-routed` | the gate on the final database of both levels |
+| `make equivalence-final` | the final netlists of both levels against the RTL |
+| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
+
+CI runs the model and unit benches and the sign-off command's lock,
+design, bench, mutants and coverage checks at both levels. It then builds
+both levels through placement, with early sign-off and the floorplan check
+on the placed DEF, and on through the clock trees, routing, the ECO and the
+tile's hand-off views, on which the top is routed. The gate
+`scripts/check_routed.tcl` reads each level's final database with its
+extraction and the router's reports, and fails on an unconstrained endpoint,
+an SDC line that matches nothing, a macro that is unplaced, not FIXED, off
+the die or over another, a supply pin off VDD or VSS, a signal net without
+wires, a router violation, or negative setup or hold slack at SS or FF in
+the functional mode. A slack miss passes only where a row of signoff/pending
+lists it under the sign-off command's own key for that item, for example
+`top:slack:hold/func/FF` (`*` may stand in the item, and `top:slack` covers
+all four), so that one row holds the gate and sign-off alike. Last, the final
+netlists are proved equal to the RTL, with scan_en held at 0 and the scan
+outputs left out, because the chains are stitched in layout. The floorplan
+check and the gate also run in CI on inputs broken on purpose and must fail
+there (`check-floorplan-fails`, `check-routed-fails`), and the gate must
+name every fault planted in its input. With four threads, CI on the RTL and
+flow of commit 12006db took about 57 minutes, run in three parts: the
+model and unit benches with the top's function checks 22 minutes, the tile's
+function checks 11 (mutants take most of both), and the flow from synthesis
+to the last equivalence check 24, of which sign-off's extraction of the
+routed top took 9.
 
 The project needs the installed `signoff` command, Verilator 5, OpenROAD,
 KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and

@@ -1474,11 +1474,30 @@ module cmac_sched (
 
   // Checks
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(job_push && job_valid[0] && job_valid[1]))
         else $error("ring overrun: word arrived with a word still waiting for the lanes");
     end
   end
+`endif
 
 endmodule

@@ -37,11 +37,30 @@ module load_if (
   assign stage_write_addr = next_addr;
   assign stage_wdata = beat_data;
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(beat_valid && copy_done))
         else $error("load beat in the cycle a copy completes");
     end
   end
+`endif
 
 endmodule

@@ -513,8 +513,26 @@ module ring_node (
 
   // Checks
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(push_valid && part_count == 7'(PARTIALS)))
         else $error("partial buffer overflow");
       assert (!(sum_push && sum_count == 2'(INPUTS)))
@@ -533,5 +551,6 @@ module ring_node (
         else $error("direct injection into a busy output slot");
     end
   end
+`endif
 
 endmodule

@@ -728,8 +728,26 @@ module tile_seq (
 
   // Checks
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(ring_column_word && arrive_own))
         else $error("ring word arrived while the tile injected its own");
       assert (!(ring_column_word && (ring_kind == RING_LEAD ? ring_tag != arrive_next_col[3:0] : ring_tag != arrive_row[3:0])))
@@ -738,5 +756,6 @@ module tile_seq (
         else $error("ring word outside GRAM, FACT and BACK");
     end
   end
+`endif
 
 endmodule

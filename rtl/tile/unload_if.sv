@@ -43,13 +43,32 @@ module unload_if (
 
   assign idle = !ul_valid && !beat_valid;
 
+`ifndef SYNTHESIS
+  // Checks start after eight cycles of reset. From a random start state the
+  // reset reaches this block a few cycles late, and the state before it
+  // means nothing.
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(credit_take && credits == 9'd0))
         else $error("beat started without a credit");
       assert (!(credit_q && credits == 9'h1FF))
         else $error("credit count overflow");
     end
   end
+`endif
 
 endmodule

@@ -974,6 +974,7 @@ module rzfp_tb;
     load_case("rank_deficient", first);
     load_case("zero_beam", first);
     load_case("nonfinite", first);
+    load_case("overflow", first);
     u_sink.stall_chance = 32;
     u_sink.max_stall = 6;
     carried = 32'h0;

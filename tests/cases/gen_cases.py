@@ -273,6 +273,21 @@ def build(name, jobs):
         words[0][0] = (fp32.INF, words[0][0][1])
         write_case(name, "H(0,0) real part +Inf, so feed powers turn NaN and the cap applies.",
                    [(words, 8, 16, alpha_for(16), feed_limit(8, 16, 1.25))], jobs)
+    elif name == "overflow":
+        # Beam 0 is so weak that P_beam / b(0) overflows to +Inf, which the first
+        # pass turns into NaN. In the second matrix every beam leans on feed 0 and
+        # P_beam is near the largest float, so feeds 0 and 15 reach +Inf with every
+        # s2 finite, and each pass factor is recip(+Inf) = +0 or a flushed recip.
+        weak = report.representative_channel(8, 16, 310)
+        weak[0] *= 1e-19
+        crowded = report.representative_channel(8, 16, 321) * 0.01
+        crowded[:, 0] *= 30
+        write_case(name, "Beam scale and feed power overflow: beam 0 at 1e-19 with P_beam 1e30, so s2(0) is +Inf; "
+                   "then P_beam 3e38 with every beam leaning on feed 0, so two feed powers reach +Inf with finite s2 "
+                   "and the one pass zeroes every beam.",
+                   [(rzfp_model.words_from_array(weak), 8, 16, fp32.bits(0.25), fp32.bits(1e30), fp32.bits(1e30)),
+                    (rzfp_model.words_from_array(crowded), 8, 16, fp32.bits(0.01), fp32.bits(1e38), fp32.bits(3e38))],
+                   jobs)
     elif name.startswith("passes_"):
         target = {"passes_1": 1, "passes_2": 2, "passes_3": 3}[name]
         matrix, seed, structure, headroom = search_passes(target)
@@ -284,7 +299,7 @@ def build(name, jobs):
 
 NAMES = ["workload", "full_64x64", "tall_64x8", "single_beam", "small_odd", "small_7x13", "small_sizes", "reset_core",
          "reset_bus", "rank_deficient", "zero_beam", "nonfinite", "passes_1", "passes_2", "passes_3", "passes_binades",
-         "passes_cap", "passes_cap_finite"]
+         "passes_cap", "passes_cap_finite", "overflow"]
 
 
 def main():

@@ -550,10 +550,35 @@ and via stacks from every M5 strap down to every rail. M4 carries no straps
 in the core, because it runs along the rails and a strap there blocks the
 stacks to the rail beneath it. Over the memories M4 holds their own supply
 pins. The top adds M6 and M7 straps over the spine and the tiles and an M8
-and M9 mesh fed from a bump array, whose pitch the integration notes give.
-The specification's static drop limit of 3% per rail is split as 1% in the
-tile and 2% in the top, because their drops add. SRAMs count 2.0 mW
-(128x64) and 2.5 mW (256x64), which are estimates.
+and M9 mesh fed from a bump array, which the integration notes give. The
+specification's static drop limit of 3% per rail is split as 1% in the tile
+and 2% in the top, because their drops add. SRAMs count 2.0 mW (128x64) and
+2.5 mW (256x64), which are estimates.
+
+The top grid is sized for the way the drop analysis loads a tile. It puts
+the tile's whole current, 67.1 mW or 96 mA at TT in r13, on one point of each
+supply pin, at the mean height of the pin shapes. The tiles' M5 pins are
+0.12 um wide and run the tile's full height, so the current of all eight
+tiles enters the top grid along two rows, at the middle of each row of tiles.
+In r13 the nearest M6 strap crossed the pins 1.65 um from that row. The same
+layout dropped 0.70% instead of 5.46% with the M5 resistance set near zero,
+which spreads the tile current over all its crossings, so the drop came from
+that stretch of pin and from the few straps that carried the row's current
+away. The top grid therefore has:
+
+- an M6 pair straddling each tile row, on a pitch of about 5.46 um that fits
+  a whole number of pairs between the two rows,
+- an M8 pair of 0.96 um straps centred on each row, in pairs every 5.29 um,
+- M7 pairs every 5.4 um, which join M6 to M8 next to the pins,
+- four 2 um M9 straps of each net in every 40 um, all under the net's
+  column of bumps, and
+- bump rows 21.2 um apart, placed so that each tile row lies halfway
+  between a VSS row and a VDD row.
+
+With this grid the placed top drops 1.97% on VDD and 1.80% on VSS (run r14,
+estimates on typical-only SRAM views), just under the top's 2%. Most of what
+is left lies in the M7 pairs and the M9 straps that bring the current from
+the bump rows to the tile rows, and in the M6 pair along the row.
 
 Test case files
 ---------------

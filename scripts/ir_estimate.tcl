@@ -13,8 +13,10 @@ estimate_parasitics -placement
 set_power_activity -global -activity 0.1 -duty 0.5
 
 set block [ord::get_db_block]
-# Each SRAM draws the specification's power, each tile its own estimate
-set tile_mw [expr {[info exists ::env(TILE_MW)] ? $::env(TILE_MW) : 46.5}]
+# Each SRAM draws the specification's power. Each tile draws 67.1 mW, its
+# power under the workload at sign-off (r13), since 0.1 everywhere gave only
+# 46.5 mW.
+set tile_mw [expr {[info exists ::env(TILE_MW)] ? $::env(TILE_MW) : 67.1}]
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram7_128x64 { set_pdnsim_inst_power -inst [$inst getName] -power 0.0020 }
@@ -24,23 +26,28 @@ foreach inst [$block getInsts] {
 }
 report_power
 
-# The kit leaves M8 and M9 without resistance; these are the extraction rules'
+# The kit leaves M8 and M9 without resistance; sign-off takes 0.01 on both
 if {$level eq "top"} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_layer_rc -layer M8 -resistance 0.01
+  set_layer_rc -layer M9 -resistance 0.01
 }
 
-# Bumps as the integration notes place them: 16 um pads, each net on a 40 um
-# grid, VSS from (20, 20) and VDD from (40, 40)
-set first {VSS 20 VDD 40}
+# The top is fed at the points that sign-off takes, as 2 um squares on M9
+set bump_text ""
+if {$level eq "top"} {
+  set file [open signoff/top_bumps.toml]
+  set bump_text [read $file]
+  close $file
+}
 foreach net {VDD VSS} {
   set options [list -voltage_file $build/reports/ir_$net.csv]
   if {$level eq "top"} {
+    if {![regexp "\n$net = \\\[(\[^\n\]*)\\\]" $bump_text -> items]} {
+      error "signoff/top_bumps.toml: no $net sources"
+    }
     set file [open $build/reports/bumps_$net.csv w]
-    for {set x [dict get $first $net]} {$x < 622} {incr x 40} {
-      for {set y [dict get $first $net]} {$y < 296} {incr y 40} {
-        puts $file "$x, $y, 16, 0.7"
-      }
+    foreach {all x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $items] {
+      puts $file "$x, $y, 2, 0.7"
     }
     close $file
     lappend options -vsrc $build/reports/bumps_$net.csv

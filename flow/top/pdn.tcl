@@ -6,28 +6,80 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Tile pin rows. The drop analysis loads each tile on one point of every
+# supply pin, at the mean height of its pin shapes, so the whole tile current
+# enters the top grid along one row per row of tiles. An M6 pair straddles
+# each of these rows and an M8 pair lies on it.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rzfp_tile"} continue
+  set middle 0.0
+  foreach net {VDD VSS} {
+    set middle [expr {$middle + [lindex [[$inst findITerm $net] getAvgXY] 2] / 2.0 / $dbu}]
+  }
+  dict set rows [$inst getOrient] $middle
+}
+set south_row [dict get $rows R180]
+set north_row [dict get $rows R0]
+set core_bottom [lindex $core_area 1]
+
+# M6 pairs about 5.4 um apart, a whole number of pitches between the rows
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_half [expr {($m6_width + $m6_spacing) / 2}]
+set m6_pitch [expr {($north_row - $south_row) / round(($north_row - $south_row) / 5.4)}]
+set m6_first [expr {$south_row - floor(($south_row - $core_bottom - 0.5) / $m6_pitch) * $m6_pitch}]
+
+# No pair may lie in the 2 um between a tile and the spine's rows, where the
+# M5 straps run down to it, nor over the tiles' pins along that edge. A pair
+# 0.2 um above the south tiles, or one over the north tiles' pins, left pins
+# that the router could not reach.
+set reach [expr {$m6_half + $m6_width / 2}]
+for {set centre $m6_first} {$centre < [lindex $core_area 3]} {set centre [expr {$centre + $m6_pitch}]} {
+  set low [expr {$centre - $reach}]
+  set high [expr {$centre + $reach}]
+  if {($high > $spine_bottom - 0.5 && $low < $spine_bottom + 2) || ($low < $spine_top + 0.5 && $high > $spine_top - 2)} {
+    error "pdn: M6 pair at [format %.3f $centre] um lies over the tiles' pins or within 2 um of them"
+  }
+}
+
+# M8 pairs on a pitch that centres one on each tile row. Straps under 1 um
+# need 0.5 um of spacing against 1.0 um for wider ones, so both straps of a
+# pair lie close to the M6 pair below.
+set m8_width 0.96
+set m8_spacing 0.5
+set m8_half [expr {($m8_width + $m8_spacing) / 2}]
+set m8_pitch [expr {($north_row - $south_row) / 32}]
+set m8_first [expr {$south_row - floor(($south_row - $core_bottom - 1.0) / $m8_pitch) * $m8_pitch}]
+
+# Bump columns as scripts/bump_sources.py places them: 20 um apart for both
+# nets, centred on the die, each pad 4 um or more inside it
+set die_width [expr {[lindex $die_area 2] - [lindex $die_area 0]}]
+set columns [expr {int(floor(($die_width - 24) / 20)) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * 20) / 2}]
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs start 0.52 um below the south tiles' north edge, so the
-# outermost pairs in the spine lie over the tiles and the M5 straps end at
-# the last rows, 2 um from the tiles' pins. A pair 0.2 um above the south
-# tiles, or one over the north tiles' pins, left pins that the router could
-# not reach.
-set m6_offset [expr {fmod($spine_bottom - 0.52 - [lindex $core_area 1], 5.4)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 3.0
-# The mesh carries 0.4 W, and M8 and M9 straps are 2 um at most. M8 has a
-# strap of each net every 20 um (VSS on y = 10 + 20k, VDD on 20 + 20k). M9
-# has a pair of straps 10 um apart under every column of bumps (VSS pairs
-# round x = 20 + 40k, VDD pairs round 40 + 40k). Offsets count from the
-# core's corner at 1.08 um to a strap's centre.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 8.0 -pitch 20 -offset 8.92
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40 -offset 13.92 -nets VSS
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40 -offset 23.92 -nets VSS
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40 -offset 33.92 -nets VDD
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40 -offset 43.92 -nets VDD
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch [format %.4f $m6_pitch] \
+  -offset [format %.4f [expr {$m6_first - $m6_half - $core_bottom}]] -starts_with GROUND
+# The M7 offset keeps every pair at least 0.27 um clear of the clock trunk at
+# x = 312 and of the stubs to the tiles' clock pins at x = 78 + 156k
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.416 -pitch 5.4 -offset 1.804
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch [format %.4f $m8_pitch] \
+  -offset [format %.4f [expr {$m8_first - $m8_half - $core_bottom}]] -starts_with GROUND
+
+# M9 has four straps of each net in every 40 um, 5 um apart, all under the
+# net's column of bumps. Offsets count from the core's corner to a strap's
+# centre.
+set core_left [lindex $core_area 0]
+foreach {net centre} [list VSS $first_column VDD [expr {$first_column + 20}]] {
+  foreach side {-7.5 -2.5 2.5 7.5} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40 -offset [expr {$centre + $side - $core_left}] -nets $net
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

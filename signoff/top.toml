@@ -1,5 +1,8 @@
 include = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design = "designs/top.json"
+# The top's prover needs about 80 s of its 112 s limit to settle a survivor
+# that decides the mutant bar, so every tool gets twice its time-out
+patience = 2
 
 [vars]
 build = "build/top"

@@ -62,10 +62,13 @@ proc balance_taps {} {
 }
 routed_eco $build 1 balance_taps 0 1000
 
-# One round: hold ends under 2 ps are padded to 2 ps. Design repair stays
-# off, since here it buffers every net over the tiles; a limit missed after
+# One round: hold ends under 7 ps are padded to 7 ps. The round times on
+# sign-off's extraction of the layout before the tap balance, and after both
+# rounds sign-off read 4.3 ps less than the flow on the unloader's entries
+# (-2.1 ps at FF, r16), so the margin covers that. Design repair stays off,
+# since here it buffers every net over the tiles; a limit missed after
 # routing is reported instead.
-routed_eco $build 1 {repair_hold_missed 2} 0 2
+routed_eco $build 1 {repair_hold_missed 7} 0 7
 
 # Checks and figures
 drt::check_drc -output_file $build/reports/final_check.rpt

@@ -38,14 +38,14 @@ R8     Starting each Gram entry from the received     degrades  Each tile finish
        sum serializes 16 FMAs a hop                             the incoming sum last, in a separate adder.     counts; workload run
 R9     Only the FMA scales with LANES, so one lane    target    Each lane carries its operand and               trial synthesis cell count by    see note
        gives 246,000 cells, not 210,000                         accumulator slice.                              unit at LANES = 1 and 2
-R10    330 ps to the tap plus 280 ps in the tile      target    Latest tap at most 320 ps and tile pin to       clock figures script after the   partly
+R10    330 ps to the tap plus 280 ps in the tile      target    Latest tap at most 320 ps and tile pin to       clock figures script after the   closed
        passes 650 ps with the 5% derate                         flop 210 to 270 ps, giving 620 ps.              tree and after routing
-R11    The pivot hop from column 0 detours around     minor     None needed, about 290 um fits a cycle with     placed and routed timing of      partly
+R11    The pivot hop from column 0 detours around     minor     None needed, about 290 um fits a cycle with     placed and routed timing of      closed
        the keep-out (290 um, not 234 um)                        repeaters.                                      the pivot path
 S1     A matrix loading during an update has no       blocks    Each start arms the loader with its own SIZE,   bench runs small and config      closed
        SIZE of its own, so a size change misplaces              and ch_ready is 0 until a start has armed it.
        words without a flag
-S2     Gating ch_ready and pc_valid by the            blocks    Both edges of rst_n are synchronized, and the   bench run reset_core; port       partly
+S2     Gating ch_ready and pc_valid by the            blocks    Both edges of rst_n are synchronized, and the   bench run reset_core; port       closed
        asynchronous reset changes them inside the               port registers are cleared one cycle before     timing in sign-off
        neighbours' setup window                                 the logic behind them enters reset.
 S3     After a core reset in mid-matrix every later   blocks    A core reset discards the partial matrix, the   bench run reset_core             closed
@@ -62,8 +62,9 @@ S6     A start that meets a core reset disappears     degrades  Such a start is 
 
 Notes on the status:
 
-* R2 and S2: the bench runs and the bus-side unit bench pass. Sign-off's
-  crossing check and the port timing after routing have not run yet.
+* R2 and S2: the bench runs and the bus-side unit bench pass, and sign-off's
+  crossing check passes on the routed top with the entries of
+  signoff/top.toml (run r16), as does its port timing.
 * R7: the workload run reads 16 lanes from ID, so update_cycles x lanes is
   34,894 x 16 = 558,304 against 640,000. Sign-off's goal check runs with
   the full sign-off.
@@ -73,5 +74,9 @@ Notes on the status:
   unit is 336,000 cells with two lanes and 303,500 with one, so two lanes
   are kept as the nearer to the planned 320,000. See the run record of the
   cells by unit.
-* R10 and R11: met after the clock trees and at placement on estimated
-  wires. The routed figures are still to come.
+* R10: after routing (run r16) the latest tap arrives at 274.0 ps
+  before the tap balance and 279.9 ps after it, a tile pin to its flops
+  takes 228.8 to 250.8 ps, and the root pin to any flop 527.0 ps, against
+  650 ps, all at SS.
+* R11: the pivot path is timed with the rest of the top in sign-off's slack
+  check on extracted wires (run r16).

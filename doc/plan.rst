@@ -467,6 +467,13 @@ registers hang on local trees from the third-level buffers, balanced to the
 tiles' internal insertion. flow/top/clock.tcl removes any earlier tree and
 builds this one from a clean database.
 
+Routed, the east arms run among more of the spine's buses than the west
+ones, couple to about twice the signal wire and arrive up to 22 ps later
+(run r16). The top's ECO stage therefore balances the taps on the routed
+database. A tap more than 12 ps ahead of the latest gets a small buffer in
+front of its tap buffer (23 ps at SS), which leaves a spread of 17.3 ps at SS
+and 8.8 ps at FF.
+
 Clock budgets are latest arrivals at SS with the 5% late derate:
 
 =============================  ========  ==================================
@@ -475,7 +482,7 @@ budget                         limit     plan
 root pin to tile tap                     320 ps at most
 tile pin to flop                         210 to 270 ps
 root pin to any flop           650 ps    (320 + 270) x 1.05 = 620 ps
-tap arrival spread             20 ps     matched by construction
+tap arrival spread             20 ps     matched, then balanced in the ECO
 skew within a tile             60 ps
 skew tile to tile              120 ps
 =============================  ========  ==================================

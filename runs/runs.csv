@@ -23,3 +23,7 @@ r10-top-cts,2026-12-21,top,clock tree,-15.6 (test_mode to hrdata; core clock +9.
 r12-first-signoff,2026-12-21,top,sign-off (routed),63.2,,-1.2 (FF),,0,301692 (all levels),
 r13-tile-route,2026-12-21,tile,sign-off (routed),27.5 (SS),0.0,7.3 (FF),0,0,38695,5742.4
 r13-top-route,2026-12-21,top,sign-off (routed),63.2 (SS),0.0,2.2 (FF),0,0,53442,9795.2
+r15-tile-placement,2026-12-21,tile,placement,40.9,0.0,-16.7 (ideal clock),,,35973,5437.6
+r15-tile-route,2026-12-21,tile,sign-off (routed),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
+r16-top-route,2026-12-21,top,routed (flow),25.3,0.0,-9.7 (before ECO),0,0,50726,9608.8
+r16-top-signoff,2026-12-21,top,sign-off (routed),37.5 (SS),0.0,3.1 (FF),0,0,50890,9620.9

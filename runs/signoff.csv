@@ -1,0 +1,37 @@
+name,figure,value
+tile,bench_ch_ready_low_cycles,33878
+tile,bench_cycles,34888
+tile,bench_lanes,16
+tile,bench_passes,2
+tile,bench_update_cycles,34894
+tile,cell_area_um2,5765.02
+tile,core_area_um2,16273.1
+tile,die_area_um2,16585.6
+tile,excepted_endpoints,0
+tile,exceptions,4
+tile,hold_slack_ns,0.007851
+tile,period_ns,0.909
+tile,power_mw,67.0084
+tile,setup_slack_ns,0.027829
+tile,synth_cells,32950
+tile,timed_endpoints,28830
+tile,wire_length_um,312843
+top,bench_ch_ready_low_cycles,33878
+top,bench_cycles,34888
+top,bench_lanes,16
+top,bench_passes,2
+top,bench_update_cycles,34894
+top,cell_area_um2,9620.86
+top,core_area_um2,180816
+top,die_area_um2,182957
+top,excepted_endpoints,780
+top,exceptions,16
+top,hold_slack_ns,0.003072
+top,max_delays_ns,10.909
+top,period_ns,0.909
+top,power_mw,548.719
+top,setup_slack_ns,0.037454
+top,synth_cells,36496
+top,timed_endpoints,68524
+top,update_lane_cycles,558304
+top,wire_length_um,807613

@@ -14,49 +14,66 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the RTL of
-commit 83df127 and the flow of commit 5eb0587. The design is **not signed
-off**: both levels have been routed and through one whole sign-off run, and
-the misses stand in signoff/pending.
+commit 6a6b474 and the flow of commit 90083ea (run records r15 and r16
+in runs/). Both levels are **signed off**: the tile's whole run and then
+the top's, with the tile as a hardened block, give SIGNOFF PASS. Figures
+that rest on the SRAMs use their typical-only timing views and are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | sign-off bench, workload run |
-| bit-exact precoder on every bench case | every word | 10 of 10 runs pass | sign-off bench |
-| RTL line / branch coverage | 90% | 99.0% / 98.1% (top) | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | top 80% / 85%, tile 90% / 65% | sign-off mutants (open) |
-| cells after synthesis, tile / top | 72,000 / 60,000, x 1.5 | 32,939 / 38,184 | r12 |
-| setup slack at SS, top on routed parasitics | at least 0 | +63.2 ps | r12 |
-| hold slack at FF, top | at least 0 | +2.2 ps, after an ECO on sign-off's parasitics | r13 |
-| setup and hold, tile | at least 0 | pass, 36 of 36 items | r12 |
+| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r15, r16 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r15, r16 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r15, r16 |
+| tile outline at RTL freeze | 62% utilization | 146 x 113.6 um, 62.15% routed | r15 |
+| die outline | two rows of four tiles, channels at most 12 um | 624 x 293.2 um (0.183 mm2), 10 um channels | r15 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +37.5 ps | r15, r16 |
+| hold slack at FF, sign-off | at least 0 | tile +7.9 ps, top +3.1 ps | r15, r16 |
+| flat timing across both levels, routed, both modes | clean | setup +22.0 ps at SS, hold +6.6 ps at FF (the flow's extraction) | r16 |
+| ring-link hold at FF, worst link, flat | at least 0 | +103.9 ps (tile 1 to 2) | r16 |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | constraints/ |
-| root pin to any flop, SS | 650 ps | 512 ps (estimated wires) | r10 |
-| tap arrival spread, SS / FF | 20 ps | 1.9 / 1.6 ps (estimated wires) | r10 |
-| skew within a tile / tile to tile | 60 / 120 ps | 19 / 21 ps (estimated wires) | r10 |
-| ring-link hold at FF, worst link | at least 0 | +102 ps (routed, flat) | r11 |
-| flat timing, both levels, routed | clean | setup +17.4 ps, hold +0.2 ps SS / +1.7 ps FF | r11 |
-| hold buffers, share of cell area | under 7% | 3.7% tile, 4.6% top (routed) | r11 |
-| SLVT share of cells | at most 35% | 13.6% tile, 14.0% top (routed) | r11 |
-| static IR drop, tile / top | 1% / 2% | top VDD 5.46% (open) | r12 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | r12 |
-| sign-off | SIGNOFF PASS | OPEN at the tile; the top open apart from two stale pending rows, since removed (slack then passes) | r13 |
+| root pin to any flop, SS | 650 ps | 527.0 ps (routed) | r16 |
+| tap arrival spread, SS / FF | 20 ps | 17.3 / 8.8 ps (routed, after the tap balance) | r16 |
+| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 39.3 ps (routed, flat) | r16 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r16 |
+| SLVT share of cells | at most 35% | 10.4% tile, 13.2% top | r16 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.97% / VSS 1.80% | r15, r16 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r15, r16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r15, r16 |
 
-Figures that rest on the SRAMs use their typical-only timing views and are
-estimates.
+## RTL freeze
+
+The RTL is frozen at commit 6a6b474. The tile outline is fixed at 146 x
+113.6 um from 62% utilization of the routed tile's cells, taps and memories
+over its core, and the die at 624 x 293.2 um from the tiles, the 10 um
+channels and the 56 um spine (the plan, section Floorplan). A later change to
+the RTL needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents, the
-bit-exact reference model and its generated test cases, the full RTL of
-both levels, the self-checking testbench (every run passes on the RTL),
-coverage, the constraints of both modes, synthesis, scan insertion,
-placement, the tile clock tree, the scripted H-tree of the top, routing and
-GDS of both levels, and the project's own checks of unknown outputs, scan
-shift, flat timing and cell shares.
+bit-exact reference model and its test cases, the RTL of both levels, the
+self-checking testbench, coverage and mutants, the constraints of both
+modes, synthesis, scan, placement, the clock trees with the scripted H-tree,
+routing, ECO, GDS and hand-off views of both levels, the whole sign-off of
+both levels (SIGNOFF PASS), the project's own checks (unknown outputs, scan
+shift, flat timing, clock figures, cell shares, the floorplan check and the
+routed gate), and CI through detailed routing with equivalence of the final
+netlists.
 
-Open, each with its figure in signoff/pending: the mutant bars, gate-level
-simulation (stopped by simulation-only assertions), the top's static drop,
-the crossing and unread-input entries, scan_out unknown after reset, the
-RTL freeze, and a whole sign-off run from one clean rebuild.
+Open: `make signoff` has not yet been run from a clean checkout. The
+recorded whole runs of r15 and r16 were made on the incremental build in
+build/ of the commits above, and a clean clone has run `.ci/run`, which
+rebuilds both levels through routing and the ECO, in 57 minutes.
+
+Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
+2%, and rests on the tiles' power with typical-only SRAM views and on the
+drop analysis loading each tile at the mean height of its pins; the top's
+hold at FF holds by 3.1 ps; the top's mutant bar (26 of 30 against 26) rests
+on a survivor that the prover settles in about 80 s, which is why the top's
+configuration doubles every tool's time-out; two of the top's surviving
+mutants are judged unreachable by reasoning alone.
 
 ## Using the repository
 
@@ -66,6 +83,8 @@ RTL freeze, and a whole sign-off run from one clean rebuild.
 | `make place-tile place-top` | synthesis, scan and placement of both levels |
 | `make cts-tile cts-top` | the clock trees |
 | `make gds-tile gds-top` | routing, ECO and GDS of both levels |
+| `make handoff handoff-top` | the hand-off views of the tile and the top: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make routed-images` | the pictures of both routed levels in doc/ |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
 | `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases |

@@ -143,8 +143,15 @@ with four threads: the function checks at both levels (mutants, coverage),
 both levels through routing and the ECO, the gate on the routed databases
 and its failing case, and the equivalence of both final netlists.
 
+After ``.ci/run``, the same clone ran ``make gds-tile gds-top handoff
+handoff-top`` (90 s). Its synthesized and final netlists, final DEF and GDS
+of both levels have the same sha256 as those in ``build/`` on which the
+whole runs above passed (top final.def 25693d19edbb, top final.gds
+df898d5e1814, tile final.gds 38927567208c).
+
 Not run
 -------
 
-``make signoff`` from a clean checkout. The whole runs here were made on the
-incremental build of the commits above.
+``make signoff`` as one command from a clean checkout. The whole runs here
+were made on the incremental build of the commits above, whose layouts the
+clean clone rebuilt byte for byte.

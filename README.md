@@ -62,10 +62,13 @@ shift, flat timing, clock figures, cell shares, the floorplan check and the
 routed gate), and CI through detailed routing with equivalence of the final
 netlists.
 
-Open: `make signoff` has not yet been run from a clean checkout. The
-recorded whole runs of r15 and r16 were made on the incremental build in
-build/ of the commits above, and a clean clone has run `.ci/run`, which
-rebuilds both levels through routing and the ECO, in 57 minutes.
+Open: `make signoff` has not yet been run as one command from a clean
+checkout. Its parts have run on the same files. A clean clone of commit
+90083ea ran `.ci/run` in 57 minutes and then `make gds-tile gds-top handoff
+handoff-top`, and its synthesized and final netlists, final DEF and GDS of
+both levels are byte for byte those of the incremental build in build/ on
+which the recorded whole runs of r15 and r16 passed and the project's own
+checks ran.
 
 Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
 2%, and rests on the tiles' power with typical-only SRAM views and on the

@@ -27,3 +27,5 @@ r15-tile-placement,2026-12-21,tile,placement,40.9,0.0,-16.7 (ideal clock),,,3597
 r15-tile-route,2026-12-21,tile,sign-off (routed),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
 r16-top-route,2026-12-21,top,routed (flow),25.3,0.0,-9.7 (before ECO),0,0,50726,9608.8
 r16-top-signoff,2026-12-21,top,sign-off (routed),37.5 (SS),0.0,3.1 (FF),0,0,50890,9620.9
+r17-tile-signoff,2026-12-21,tile,sign-off (make signoff; clean checkout),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
+r17-top-signoff,2026-12-21,top,sign-off (make signoff; clean checkout),37.5 (SS),0.0,3.1 (FF),0,0,50890,9620.9

@@ -93,7 +93,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
 report_checks -path_delay max -group_path_count 5 > $::env(OUT).setup
 report_checks -path_delay min -group_path_count 5 > $::env(OUT).hold
 
-# Drivers left without parasitics (tie cells and unread ports among them)
+# Drivers left without parasitics: output pins whose nets have no load (on
+# the final layouts, the unused CON and SN outputs of full and half adders)
 report_parasitic_annotation -report_unannotated > $::env(OUT).annotation
 set file [open $::env(OUT).annotation]
 set annotation [read $file]

@@ -16,9 +16,11 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 The figures below come from the runs named in the last column, on the RTL of
 commit 6a6b474 and the flow of commit 90083ea (run records r15 and r16
 in runs/). Both levels are **signed off**: the tile's whole run and then
-the top's, with the tile as a hardened block, give SIGNOFF PASS. Figures
-that rest on the SRAMs use their typical-only timing views and are
-estimates.
+the top's, with the tile as a hardened block, give SIGNOFF PASS. `make
+signoff`, run as one command on a clean checkout of commit c2832bd (same RTL
+and flow), rebuilt the same layouts byte for byte and passed every step with
+the same figures (r17). Figures that rest on the SRAMs use their
+typical-only timing views and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +42,7 @@ estimates.
 | SLVT share of cells | at most 35% | 10.4% tile, 13.2% top | r16 |
 | static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.97% / VSS 1.80% | r15, r16 |
 | DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r15, r16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r15, r16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r15, r16, r17 |
 
 ## RTL freeze
 
@@ -62,13 +64,15 @@ shift, flat timing, clock figures, cell shares, the floorplan check and the
 routed gate), and CI through detailed routing with equivalence of the final
 netlists.
 
-Open: `make signoff` has not yet been run as one command from a clean
-checkout. Its parts have run on the same files. A clean clone of commit
-90083ea ran `.ci/run` in 57 minutes and then `make gds-tile gds-top handoff
-handoff-top`, and its synthesized and final netlists, final DEF and GDS of
-both levels are byte for byte those of the incremental build in build/ on
-which the recorded whole runs of r15 and r16 passed and the project's own
-checks ran.
+`make signoff` has been run once as one command on a clean checkout of
+commit c2832bd (r17): it rebuilt both levels to GDS and their hand-off
+views, and both whole sign-off runs, the project's own checks, the clock
+figures, the routed gate and the final equivalence passed, in 151 minutes
+with eight threads.
+
+Open: no target, sign-off check or project check is open, and
+signoff/pending is empty. Not run: the sign-off command's release bars
+(`signoff run --release`).
 
 Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
 2%, and rests on the tiles' power with typical-only SRAM views and on the
@@ -90,7 +94,7 @@ mutants are judged unreachable by reasoning alone.
 | `make routed-images` | the pictures of both routed levels in doc/ |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
-| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases |
+| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases (151 minutes with eight threads, r17) |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
 

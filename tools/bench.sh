@@ -52,7 +52,7 @@ total_seconds=0
 # One run: SIMULATOR PLUSARGS, from the project root
 run_one() {
   local simulator=$1 arguments=$2
-  local name log start end seconds
+  local name log start end seconds status
   name=$(echo "$arguments" | sed 's/^+//; s/ +/,/g')
   log=$build/logs/$name.$simulator.log
   start=$(date +%s.%N)
@@ -62,10 +62,18 @@ run_one() {
     poppy sim -f "$build/files.f" --top rzfp_tb --timescale 1ns/1ps --threads $threads \
       $arguments +period_ns=$period > "$log" 2>&1
   fi
+  status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
-  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+
+  # Poppy reports a failed assertion and runs on to BENCH PASS, so its exit
+  # status must count too
+  if [ $status -ne 0 ]; then
+    failed=$((failed + 1))
+    printf "FAIL %-10s %-28s %7.2f s  exit status %d, %s\n" "$simulator" "$name" "$seconds" $status \
+      "$(grep -m1 -E '^ERROR|%Error' "$log" || grep -v '^- ' "$log" | tail -1)"
+  elif [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     printf "PASS %-10s %-28s %7.2f s\n" "$simulator" "$name" "$seconds"
   else

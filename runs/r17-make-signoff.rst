@@ -104,6 +104,75 @@ were not among them; the comment now says what they are. With that comment
 changed, ``make CHECK_STAGE=final checks`` ran again on the same build and
 gave the same figures and verdicts.
 
+Surviving mutants
+-----------------
+
+The whole runs left 7 survivors at the top (26 of 30 caught and 2 proved
+equivalent in the random draw, 17 of 20 in the control draw) and 7 at the
+tile. Each was judged from the RTL around it, and each was then applied by
+hand to a scratch copy of the RTL from its one-line description, switched
+on by a plusarg for the named instance only, and simulated in Verilator on
+the bench's ten runs and on 24 further matrix shapes (1 x 1 to 63 x 63).
+The decisive runs were repeated in Poppy. How the sign-off command builds
+its mutants was not read, so a hand-made mutant may differ from the one that
+survived.
+
+=====  ====  =============================  ===============================================
+level  no.   place                          verdict
+=====  ====  =============================  ===============================================
+top    6     lane_slice.sv:266 (max_nan)    reachable, through timing only (see below)
+top    7     fp_compare.sv:42               unreachable: the beam comparator never sees a
+                                            NaN
+top    21    fp_sqrt.sv:99                  unreachable: the root's operand is never an
+                                            infinity, and its only NaN is the quiet NaN
+top    24    sram_256x64.sv:11 (staging)    unreachable: the extra write hits the address
+                                            being read, and the load rewrites it first
+top    92    fp_compare.sv:18 (feed limit)  unreachable: P_FEED is a positive normal number
+top    100   write_buffer.sv:62             undecided: the mutant as described hangs tile 1
+                                            in all ten runs, so the survivor is another change
+top    104   norm_unit.sv:137               unreachable: size_k is stable from the first
+                                            command of an update to its end
+tile   11    clock_gate.sv:9 (inverted)     unreachable: the early write is read no sooner
+                                            than 6 cycles later (FACT and BACK schedules
+                                            not traced one by one)
+tile   28    fp_compare.sv:18 (beam)        unreachable: the result is already 0 for +Inf
+tile   91    ring_node.sv:301 (reset)       unreachable: the one word written in reset is
+                                            rewritten before any read
+tile   100   cmac_sched.sv:1254 (reset)     unreachable at the ports; the tile's RTL
+                                            assertion on shared G writes fails after every
+                                            reset, but synthesis drops that assertion
+tile   104   tile_seq.sv:189                unreachable: the extra pulse only resets idle
+                                            state
+tile   109   cmac_sched.sv:242              unreachable: job_is_lead is read only under
+                                            job_valid, and both are written together
+tile   112   ring_node.sv:381               unreachable by reasoning: the imaginary part of
+                                            a diagonal entry is never read (not every FACT
+                                            read traced)
+=====  ====  =============================  ===============================================
+
+Top survivor 6 is reachable. The mutant makes the feed maximum of tile 4,
+lane 0 read the wrong entry for feeds 36 and 52, which matters only when an
+entry holds +Inf, that is when one beam's s2 overflows (as in the
+``overflow`` case) and N is at least 37. The precoder words, the flags and
+the pass count are then the same, because every feed is over and the cap
+ends at c = +0, but one more beam loads a feed in the first pass, so CYCLES
+and the time of every precoder beat change. A 3 x 37 channel with
+P_BEAM = 1e30 and one beam of 1e15 gains gave 1,694 cycles against 1,689,
+and an 11 x 37 channel 5,468 against 5,459. No bench case has an infinite
+s2 with N of 37 or more, and the bench bounds CYCLES by the port activity
+instead of checking it exactly, so the survivor stands. Killing it needs
+such a case and an exact expected CYCLES per matrix, recorded from the RTL
+since the model has no notion of cycles. That is a regression check, not a
+check against the specification, and it has not been added.
+
+While judging tile survivor 100, ``tools/bench.sh`` was found to pass a
+Poppy run whose assertions had failed, since Poppy reports the failure and
+runs on to BENCH PASS. It now also fails a run on the simulator's exit
+status. With the hand-made mutant it failed (``exit status 1, ERROR:
+rzfp_tile.sv:602: G port 0 write shared in one cycle``), where the
+previous version passed it, and all ten runs of the unmutated RTL still
+pass.
+
 Not run
 -------
 

@@ -79,8 +79,12 @@ Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
 drop analysis loading each tile at the mean height of its pins; the top's
 hold at FF holds by 3.1 ps; the top's mutant bar (26 of 30 against 26) rests
 on a survivor that the prover settles in about 80 s, which is why the top's
-configuration doubles every tool's time-out; two of the top's surviving
-mutants are judged unreachable by reasoning alone.
+configuration doubles every tool's time-out. Of the 14 surviving mutants
+(7 at each level), 12 are judged unreachable by reasoning, with hand-made
+copies of them simulated but not proved. The top's survivor 6 is reachable
+through timing only, since it changes CYCLES and no output word, and stands
+because the bench has no exact cycle check. The top's survivor 100 is
+undecided, since the mutant as described is caught by every run (r17).
 
 ## Using the repository
 

@@ -71,8 +71,9 @@ figures, the routed gate and the final equivalence passed, in 151 minutes
 with eight threads.
 
 Open: no target, sign-off check or project check is open, and
-signoff/pending is empty. Not run: the sign-off command's release bars
-(`signoff run --release`).
+signoff/pending is empty. Still to do: a bench case and an exact cycle check
+that kill the top's surviving mutant 6 (below). Not run: the sign-off
+command's release bars (`signoff run --release`).
 
 Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
 2%, and rests on the tiles' power with typical-only SRAM views and on the

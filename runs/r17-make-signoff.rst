@@ -1,5 +1,5 @@
 r17: ``make signoff`` from a clean checkout
-==========================================
+===========================================
 
 This run is ``make signoff`` as one command, on a fresh clone of commit
 c2832bd (RTL of commit 6a6b474, flow of commit 90083ea) with an empty

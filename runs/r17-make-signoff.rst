@@ -111,11 +111,11 @@ The whole runs left 7 survivors at the top (26 of 30 caught and 2 proved
 equivalent in the random draw, 17 of 20 in the control draw) and 7 at the
 tile. Each was judged from the RTL around it, and each was then applied by
 hand to a scratch copy of the RTL from its one-line description, switched
-on by a plusarg for the named instance only, and simulated in Verilator on
-the bench's ten runs and on 24 further matrix shapes (1 x 1 to 63 x 63).
-The decisive runs were repeated in Poppy. How the sign-off command builds
-its mutants was not read, so a hand-made mutant may differ from the one that
-survived.
+on by a plusarg for the named instance only, and simulated in the sign-off
+bench's simulator on the bench's ten runs and on 24 further matrix shapes
+(1 x 1 to 63 x 63). The decisive runs were repeated in the team's
+four-state simulator. How the sign-off command builds its mutants was not
+read, so a hand-made mutant may differ from the one that survived.
 
 =====  ====  =============================  ===============================================
 level  no.   place                          verdict
@@ -166,7 +166,7 @@ since the model has no notion of cycles. That is a regression check, not a
 check against the specification, and it has not been added.
 
 While judging tile survivor 100, ``tools/bench.sh`` was found to pass a
-Poppy run whose assertions had failed, since Poppy reports the failure and
+simulator run whose assertions had failed, since the simulator reports the failure and
 runs on to BENCH PASS. It now also fails a run on the simulator's exit
 status. With the hand-made mutant it failed (``exit status 1, ERROR:
 rzfp_tile.sv:602: G port 0 write shared in one cycle``), where the

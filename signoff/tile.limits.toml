@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze from 62% utilization: 146 x 113.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 16600

@@ -63,3 +63,8 @@ load_ff = 10
 figure = "update_lane_cycles"
 value = "bench_update_cycles * bench_lanes"
 max = 640000
+
+# Die outline fixed at RTL freeze from the tiles, the channels and the spine: 624 x 293.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 183000

@@ -6,7 +6,7 @@ CHECKS = $(BUILD)/checks
 TESTS = $(BUILD)/tests
 CHECK_DBS = $(TILE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
 
-.PHONY: checks checks-fail check-unknowns check-scan flat-timing check-shares check-routed \
+.PHONY: checks checks-fail check-unknowns check-scan flat-timing flat-timing-signoff check-shares check-routed \
   check-unknowns-fails check-scan-fails flat-timing-fails check-shares-fails check-routed-fails
 
 # $(call both_levels,COMMAND): COMMAND LEVEL NETLIST TILE NETLIST, for the tile
@@ -36,6 +36,11 @@ check-scan: $(CHECK_DBS)
 
 flat-timing: $(CHECK_DBS)
 	@$(run_flat_timing)
+
+# The hand-off's flat timing summary, on sign-off's extraction of both final
+# layouts: build/checks/flat_signoff/summary.rpt
+flat-timing-signoff: $(TILE)/final.odb $(TOP)/final.odb $(TILE_FINAL_RC) $(TOP_FINAL_RC)
+	@PARASITICS=signoff tools/flat_timing.sh
 
 check-shares: $(CHECK_DBS)
 	@$(run_shares)
@@ -80,6 +85,7 @@ check-scan-fails: $(TILE)/place.odb
 flat-timing-fails: $(TILE)/place.odb $(TOP)/place.odb
 	@mkdir -p $(TESTS)
 	@$(call must_fail,flat_timing,TILE_STAGE=place TOP_STAGE=place tools/flat_timing.sh tests/cases/flat_timing/late_tap.sdc,$(TESTS)/flat_timing.log,^miss: func FF ring_0_1_hold_ps)
+	@grep '^miss: func FF pivot_in_hold_ps' $(TESTS)/flat_timing.log || { echo "flat_timing did not fail the pivot path into the late tile"; exit 1; }
 
 check-shares-fails: $(TILE)/place.odb
 	@mkdir -p $(TESTS)

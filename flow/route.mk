@@ -87,6 +87,24 @@ $(TOP)/final.odb: $(TOP)/final.hash
 	@grep '^eco:' $(TOP)/eco.log
 	@cat $(TOP)/reports/final.figures
 
+# Sign-off's own extraction of each final layout, which the flat timing of
+# the hand-off reads. It is the extraction of the levels' whole runs, made
+# apart from them, since a whole run keeps its folder only until the next.
+TILE_FINAL_RC = $(TILE)/final_rc/parasitics/FF.spef
+TOP_FINAL_RC = $(TOP)/final_rc/parasitics/FF.spef
+$(eval $(call hashed,$(TILE)/final_rc.hash,$(TILE)/final.odb,))
+$(TILE_FINAL_RC): $(TILE)/final_rc.hash
+	@echo "sign-off parasitics: final tile"
+	@signoff run signoff/tile.toml --only parasitics $(TILE_SIGNOFF_VARS) --out $(TILE)/final_rc -j $(THREADS) \
+	  > $(TILE)/final_rc.log 2>&1 || { tail -20 $(TILE)/final_rc.log; exit 1; }
+	@test -s $@
+$(eval $(call hashed,$(TOP)/final_rc.hash,$(TOP)/final.odb,))
+$(TOP_FINAL_RC): $(TOP)/final_rc.hash
+	@echo "sign-off parasitics: final top"
+	@signoff run signoff/top.toml --only parasitics $(TOP_SIGNOFF_VARS) --out $(TOP)/final_rc -j $(THREADS) \
+	  > $(TOP)/final_rc.log 2>&1 || { tail -20 $(TOP)/final_rc.log; exit 1; }
+	@test -s $@
+
 # Views of the final top for the chip, one corner a session, with its GDS,
 # netlist, constraints and parasitics
 TOP_HANDOFF = $(TOP)/handoff
@@ -128,6 +146,7 @@ signoff:
 	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) || status=1; \
 	signoff run signoff/top.toml $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) || status=1; \
 	$(MAKE) CHECK_STAGE=final checks || status=1; \
+	$(MAKE) flat-timing-signoff || status=1; \
 	$(MAKE) clock-figures-final || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) equivalence-final || status=1; \

@@ -90,11 +90,27 @@ for {set tile 0} {$tile < 8} {incr tile} {
   puts "  worst: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
 }
 
+# Pivot loop: out of the owning tile's dg_ port and into every tile's pv_
+# port, the two halves of the loop that cross the tiles' edges
+foreach {half pins} {out {dg_valid dg_data*} in {pv_valid pv_data*}} {
+  set through [get_pins [lmap pin $pins {string cat u_tile*/ $pin}]]
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -through $through]
+    if {[llength $paths] == 0} {
+      error "flat timing: no $kind path through the tiles' [lindex $pins 0] pins"
+    }
+    set path [lindex $paths 0]
+    figure pivot_${half}_${kind}_ps [format %.1f [get_property $path slack]]
+    puts "  worst: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 > $::env(OUT).setup
 report_checks -path_delay min -group_path_count 5 > $::env(OUT).hold
 
 # Drivers left without parasitics: output pins whose nets have no load (on
-# the final layouts, the unused CON and SN outputs of full and half adders)
+# the final layouts, the unused CON and SN outputs of full and half adders,
+# and with sign-off's extraction also the top's 33 unread input ports)
 report_parasitic_annotation -report_unannotated > $::env(OUT).annotation
 set file [open $::env(OUT).annotation]
 set annotation [read $file]

@@ -17,9 +17,15 @@ all: place-tile place-top
 # checks, both levels to placement with early sign-off, equivalence and the
 # floorplan check, then both levels through routing and the ECO, the gate on
 # the routed databases and equivalence of the final netlists
-ci: test-model test-units bench synth-tile place-tile synth-top place-top early equivalence check-floorplan \
-  check-floorplan-fails eco-tile handoff eco-top check-routed check-routed-fails equivalence-final
+ci: ci-function-top ci-function-tile ci-flow
 	@echo "ci: every stage passed"
+
+# Parts of CI that share no outputs, so .ci/run starts them side by side
+.PHONY: ci-function-top ci-function-tile ci-flow
+ci-function-top: test-model test-units bench-top
+ci-function-tile: bench-tile
+ci-flow: synth-tile place-tile synth-top place-top early equivalence check-floorplan check-floorplan-fails \
+  eco-tile handoff eco-top check-routed check-routed-fails equivalence-final
 
 # Reference model and FP32 primitives
 test-model:
@@ -36,8 +42,11 @@ test-units:
 # The testbench, its mutants and its coverage through the sign-off command,
 # at both levels
 BENCH_CHECKS = lock,design,bench,mutants,coverage
-bench:
+.PHONY: bench-top bench-tile
+bench: bench-top bench-tile
+bench-top:
 	signoff run signoff/top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top.bench -j $(THREADS)
+bench-tile:
 	signoff run signoff/tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tile.bench -j $(THREADS)
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).

@@ -4,6 +4,7 @@
 #   tools/bench.sh [verilator|poppy|both] [PLUSARGS ...]
 #
 # With no plusargs every run of the bench entry in designs/top.json is made.
+# PIVOT_LOOP=1 makes the same runs with tb/pivot_loop_tb.sv as the top.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,6 +14,13 @@ design=${DESIGN:-designs/top.json}
 build=${BUILD:-build}/bench
 threads=${THREADS:-4}
 period=0.909
+top=rzfp_tb
+bench_files=
+if [ "${PIVOT_LOOP:-0}" = 1 ]; then
+  top=pivot_loop_tb
+  bench_files=tb/pivot_loop_tb.sv
+  build=$build/pivot_loop
+fi
 mkdir -p "$build/logs"
 
 for tool in python3 verilator poppy; do
@@ -23,10 +31,10 @@ for tool in python3 verilator poppy; do
 done
 
 # Design files, then the memory and clock gate models, then the bench
-python3 - "$design" > "$build/files.f" <<'EOF' || { echo "FAIL: cannot read $design"; exit 1; }
+python3 - "$design" $bench_files > "$build/files.f" <<'EOF' || { echo "FAIL: cannot read $design"; exit 1; }
 import glob, json, sys
 design = json.load(open(sys.argv[1]))
-patterns = design["files"] + ["rtl/macros/*.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]
+patterns = design["files"] + ["rtl/macros/*.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"] + sys.argv[2:]
 files = []
 for pattern in patterns:
     matches = sorted(glob.glob(pattern))
@@ -57,9 +65,9 @@ run_one() {
   log=$build/logs/$name.$simulator.log
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    $build/verilator/Vrzfp_tb $arguments +period_ns=$period > "$log" 2>&1
+    $build/verilator/V$top $arguments +period_ns=$period > "$log" 2>&1
   else
-    poppy sim -f "$build/files.f" --top rzfp_tb --timescale 1ns/1ps --threads $threads \
+    poppy sim -f "$build/files.f" --top $top --timescale 1ns/1ps --threads $threads \
       $arguments +period_ns=$period > "$log" 2>&1
   fi
   status=$?
@@ -85,7 +93,7 @@ run_one() {
 
 if [ "$simulators" = verilator ] || [ "$simulators" = both ]; then
   echo "building the bench in Verilator (log $build/verilator.log)"
-  if verilator --binary --timing -j $threads --timescale 1ns/1ps --top-module rzfp_tb -Wno-fatal \
+  if verilator --binary --timing -j $threads --timescale 1ns/1ps --top-module $top -Wno-fatal \
        --Mdir "$build/verilator" -f "$build/files.f" > "$build/verilator.log" 2>&1; then
     total_seconds=0
     for arguments in "${runs[@]}"; do

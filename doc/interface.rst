@@ -113,8 +113,9 @@ offset  name     access  reset       contents
 0x10    ALPHA    RW      0           FP32
 0x14    P_BEAM   RW      0           FP32
 0x18    P_FEED   RW      0           FP32
-0x1C    CYCLES   RO      0           core cycles of the last update, from the
-                                     start of its copy to its last precoder beat
+0x1C    CYCLES   RO      0           clk cycles of the last update, from the
+                                     edge that issues its copy to the edge
+                                     that takes its last precoder beat
 0x20    PASSES   RO      0           bits 2:0, normalization passes of the last
                                      update
 ======  =======  ======  ==========  ===========================================

@@ -356,7 +356,12 @@ cycle  register
 13     ``pv_`` input register in every tile
 =====  ======================================================
 
-The loop takes 13 cycles against the specification's limit of 14.
+The loop takes 13 cycles against the specification's limit of 14. A
+wrapper of the top-level testbench times it from the owner's dg_valid
+register to the pv_valid input register of every tile, on every pivot of
+every run, and fails beyond 14 cycles, when an update has fewer pivots
+than beams, or when a run times no pivot at all. ``PIVOT_LOOP=1
+tools/bench.sh`` builds it as the top and makes the testbench's runs with it.
 
 Throughput
 ----------
@@ -384,6 +389,133 @@ The MAC counts are those of the busiest tile.
 The Gram figure allows for the groups of eight interleaved entries, which
 waste slots at the end of each column. With one lane the lane-bound phases
 double, to about 66,000 cycles against a limit of 80,000.
+
+Update cycles
+-------------
+
+CYCLES counts the edges from the one that drives COPY onto cm_valid to the
+one that takes the last precoder beat. The sequencer drives COPY 21 edges
+after the edge that takes the last channel beat of the matrix, or 14 edges
+after the edge that takes the previous update's last precoder beat, if that
+is later. Nine of those edges are CONFIG. Every phase below runs from the
+edge that drives its command onto cm_valid to the edge that drives the next
+command, so
+
+  CYCLES = COPY + GRAM + FACT + BACK + POWER + E(1) + ... + E(m) + ROOTS
+  + SCALE + UNLOAD - 3 + S
+
+with m = PASSES + 1 evaluations. The last evaluation ends where the roots
+start, and UNLOAD ends when the sequencer reports the update, three edges
+after the last beat. S is the number of edges at which pc_valid is high and
+pc_ready low. Each of them delays the last beat by one cycle, because the
+port's skid register takes one beat while the output register waits. This
+held exactly on every update of the testbench's runs, where the unload
+buffers always had the next beat ready.
+
+The lengths below hold for LANES = 2, which is what the testbench runs. They
+were not derived for one lane. With f = ceil(N/8) and R = 6:
+
+============  ==================================================================
+phase         cycles
+============  ==================================================================
+COPY          10 + ceil(K/2) f
+GRAM          90 + 10 ceil(K/8) + max(f, 2) x G, where G adds, for each
+              column j = 0 to K-1, one cycle and 2 max(g, R) for each group of
+              g <= 8 rows into which the K - j rows of the column fall
+FACT          the column schedule below
+BACK          the column schedule below
+POWER         the normalization schedule below
+E(i)          the normalization schedule below
+ROOTS         5 + 29 K
+SCALE         21 + ceil(K/2) + K f
+UNLOAD        N ceil(K/2) + 13
+============  ==================================================================
+
+FACT and BACK follow the column schedule. The owner of each column sends
+its lead and words at the gaps of "Word pacing", and every tile works its
+ring words in arrival order as jobs of its lanes:
+
+* A lead reaches the owner's job queue one edge after the owner sends it,
+  and tile o+h 2h edges after. A word, and a lead in BACK, comes two edges
+  later still, after its G-bank read.
+* A FACT word may start five edges after its arrival, once its scaling into
+  L is in place, and every other job one edge after. A job starts no
+  sooner than the edge on which the job before it ends.
+* With S_t = f_t plus the own Gram columns j with k < j <= i, a FACT word
+  takes max(S_t, R) + max(S_t, 1) cycles and a FACT lead f_t + 2. Each FACT
+  word that arrives while a job runs holds that job for a cycle, and no
+  job starts on the edge it arrives. A BACK lead takes max(f_t, R) cycles
+  and a BACK word twice that.
+* In FACT the first pivot reaches the tiles 21 edges after FACT is driven,
+  and the pivot of column k+1 reaches them 21 edges after its owner issues
+  the first slot of the second step of word k+1 (seven edges to the result,
+  one to the ``dg_`` register and the 13 of the pivot loop). The owner sends
+  the lead of column k+1 once its lanes have ended column k and the pivot
+  came in at an earlier edge.
+* In BACK the first lead leaves 5 edges after BACK is driven, and each later
+  lead one edge after the last word of the previous column reaches its
+  owner.
+* The phase ends 13 edges after the last lane issue in any tile or 6 edges
+  after the last job ends, whichever is later.
+
+POWER and the evaluations follow the normalization schedule. The tiles only
+compute and send their beats in these phases and report them complete
+before the normalization unit is done, so the unit alone sets the length.
+Cycle 1 is the one after the edge that drives the command.
+
+* The unit asks the unloader for one tile beat a cycle while fewer than two
+  of the beats it asked for are unused. POWER asks for the ceil(K/4) beats
+  of tile 0, then those of tile 1 and so on. EVAL goes round the tiles, the
+  eight summaries first. The unloader passes a request on two cycles after
+  it was made, once the beat is in its buffer, and the unit can use the beat
+  two cycles later. A beat used in one cycle lets the unit ask again in the
+  next.
+* The first beat of tile t is in the unloader's buffer from cycle
+  B_t + s_t, and its later beats follow one a cycle. s_t is -1 for tiles 2
+  to 5 and 0 for the others, which sit one register further out. In POWER,
+  with the beams in groups of up to eight and g_l beams in the last group,
+  B_t = 13 + max(f_t, 1) x (the sum of 2 max(g, R) over the groups) +
+  min(g_l, R). In EVAL, with q = ceil(f_t/2), B_t = 28 + floor((17K + 1)/2)
+  + e_q, where e_q is 0, 1, 3, 4 + K and 7 + 4K for q = 0 to 4.
+* The unit's multiply-add lane takes one request a cycle and returns the
+  result 7 cycles later. Its divider, the pivot unit's, returns 10 cycles
+  after the request. Divisions start at least 8 cycles apart, with at most
+  two outstanding.
+* POWER takes one cycle for the pass target, then adds one beam a cycle,
+  four a beat, and the first beam of tiles 1 to 7 waits until the lane is
+  empty. Once the lane has drained, the unit judges each beam in two cycles.
+  A beam with b positive normal starts a division when the divider allows,
+  and its result goes to the lane as it comes back. An idle beam sends its
+  zero to the lane.
+* An evaluation sends s2 in ceil(K/2) cycles, takes the eight summary beats
+  and decides in one cycle. With no feed over, or at the cap, it drops the
+  8 ceil(K/4) beats of G one a cycle, and the cap then adds one division,
+  the factor, a wait for the lane to drain and K products. A pass merges the
+  G beats of one group of four beams while the group before is scanned, and
+  the eighth beat of a group waits until that scan is over. The scan takes a
+  cycle for each beam that loads no feed and starts a division for each beam
+  that does. Each division result goes to the lane for the target product,
+  and that product's result goes back in at once, ahead of any other
+  request, for the product with s2. A division that ends while such a
+  product takes the lane is held for one cycle.
+* The phase ends 5 edges after the first cycle in which the unit has no work
+  left and its lane is empty (done, the sequencer's busy flag, its wait and
+  ISSUE).
+
+The reference model (``update_cycles``) steps both schedules cycle by cycle
+and gives CYCLES with S = 0 for every case matrix, and tests/cases/gen_cases.py
+writes that count into the case files. The testbench counts S for each
+update and checks, on every update, both CYCLES as read over the bus and its
+own count of edges from the COPY edge given above to the edge that takes
+the last precoder beat against the model's count plus S. Where an update
+completes during a bus reset, CYCLES keeps its reset value and only the
+testbench's own count is checked.
+
+For example, the second 32 x 64 matrix of the workload case needs one pass
+in which all 32 beams load. It takes COPY 138, GRAM 9,794, FACT 10,902, BACK
+8,452, POWER 1,110, a pass of 751 and a last evaluation of 618, ROOTS 933,
+SCALE 293 and UNLOAD 1,037 cycles, so CYCLES is 34,025 when the port is
+always ready.
 
 Errors
 ------
@@ -601,7 +733,8 @@ generated and by which script.
   22:16), ALPHA, P_BEAM and P_FEED as FP32 bit patterns, the expected flag
   mask in STATUS bit positions (bit 4 pivot error, bit 5 idle beam, bit 6
   input not finite, bit 7 normalization capped), the expected PASSES value,
-  and the numbers of input and output beats (both N ceil(K/2)).
+  the number of input and output beats (both N ceil(K/2)), and the expected
+  CYCLES with the precoder port always ready (see "Update cycles").
 
 ``in.hex``
   The channel port beats of all M matrices back to back, 128 bits (32 hex

@@ -31,11 +31,15 @@ def gram_partial(h_re, h_im, row_i, row_j, feeds):
     return pr, pi
 
 
-def normalize(x_re, x_im, K, N, p_beam, p_feed, flags):
+def normalize(x_re, x_im, K, N, p_beam, p_feed, flags, evaluations=None):
     """Beam power and feed normalization of a solved X.
 
     Returns s2, passes, the beam powers b, s2 after every step and f(n) of every evaluation.
+    Each evaluation's outcome (any feed over, capped, which beams load) is appended to
+    evaluations when a list is given.
     """
+    if evaluations is None:
+        evaluations = []
     owned = [tile_feeds(t, N) for t in range(TILES)]
 
     # beam power
@@ -80,8 +84,10 @@ def normalize(x_re, x_im, K, N, p_beam, p_feed, flags):
             largest_share[n] = largest
         feed_history.append(feed_value[:])
         if not any(over):
+            evaluations.append({"over": False, "capped": False, "loads": [False] * K})
             break
         if passes == MAX_PASSES:
+            evaluations.append({"over": True, "capped": True, "loads": [False] * K})
             worst = 0
             for n in range(N):
                 worst = fmax(worst, feed_value[n])
@@ -92,13 +98,16 @@ def normalize(x_re, x_im, K, N, p_beam, p_feed, flags):
             break
         target = mul(p_feed, SCALE_TARGET)
         limits = [quarter(largest_share[n]) for n in range(N)]
+        loads = [False] * K
         for k in range(K):
             worst = 0
             for n in range(N):
                 if over[n] and ge(share[k][n], limits[n]):
                     worst = fmax(worst, feed_value[n])
             if gt(worst, 0):
+                loads[k] = True
                 s2[k] = mul(s2[k], mul(target, recip(worst)))
+        evaluations.append({"over": True, "capped": False, "loads": loads})
         passes += 1
         history.append(s2[:])
 
@@ -205,7 +214,8 @@ def run_update(H_words, K, N, alpha, p_beam, p_feed):
             xk_re[n] = value_re
             xk_im[n] = value_im
 
-    s2, passes, beam_power, history, feed_history = normalize(x_re, x_im, K, N, p_beam, p_feed, flags)
+    evaluations = []
+    s2, passes, beam_power, history, feed_history = normalize(x_re, x_im, K, N, p_beam, p_feed, flags, evaluations)
 
     # output
     s = [sqrt(value) for value in s2]
@@ -228,6 +238,7 @@ def run_update(H_words, K, N, alpha, p_beam, p_feed):
             "beam_power": beam_power,
             "s2_history": history,
             "feed_history": feed_history,
+            "evaluations": evaluations,
         },
     }
 
@@ -284,3 +295,417 @@ def reference_update(H, alpha, p_beam, p_feed):
         passes += 1
     W = (X * numpy.sqrt(s2)[:, None]).conj().T
     return {"W": W, "s2": s2, "passes": passes, "capped": capped}
+
+
+# Cycle counts of the update phases
+
+# With two lanes a lane step takes one cycle a slot, and a step that uses the
+# result of the step before starts no sooner than RECUR slots after it.
+RECUR = 6
+
+
+def ceil_div(a, b):
+    return -(-a // b)
+
+
+def gram_cycles(K, N):
+    """GRAM from its issue to the next issue: groups of up to eight rows of a
+    column, every feed padded to max(ceil(N/8), 2), then alpha on the owners'
+    own diagonals."""
+    feeds = max(ceil_div(N, 8), 2)
+    column_slots = 0
+    for j in range(K):
+        rows = K - j
+        column_slots += 1 + sum(2 * max(min(8, rows - first), RECUR) for first in range(0, rows, 8))
+    return 90 + 10 * ceil_div(K, 8) + feeds * column_slots
+
+
+def _column_schedule(K, N, back):
+    """Edges from the issue of FACT or BACK to the last lane issue and the
+    last job end over all tiles, by the tiles' word pacing and job queues."""
+    feeds_max = ceil_div(N, 8)
+    feeds = [len(tile_feeds(t, N)) for t in range(TILES)]
+    arrivals = {}
+    queues = [[] for _ in range(TILES)]
+    running = [None] * TILES
+    columns_done = [0] * TILES
+    last_arrivals = [0] * TILES
+    pivot_back = {0: 21}
+    last_issue = 0
+    last_end = 0
+    sending = None
+    column = K - 1 if back else 0
+    lead_edge = 5 if back else None
+    edge = 0
+
+    def inject(at, owner, job):
+        # A lead in FACT leaves from a register, the rest after a G-bank read
+        start = at if job["lead"] and not back else at + 2
+        for hop in range(TILES):
+            arrive = start + 1 if hop == 0 else start + 2 * hop
+            arrivals.setdefault(arrive, []).append(((owner + hop) % TILES, job))
+
+    while True:
+        edge += 1
+
+        # ring arrivals; a FACT word takes an issue slot for its scaling
+        stalled = [False] * TILES
+        for tile, job in arrivals.pop(edge, []):
+            wait = 1 if job["lead"] or back else 5
+            queues[tile].append(dict(job, ready=edge + wait))
+            if job["last"]:
+                last_arrivals[tile] += 1
+            if not job["lead"] and not back:
+                stalled[tile] = True
+
+        # lane steps
+        for tile in range(TILES):
+            step = running[tile]
+            if step is not None and not stalled[tile]:
+                step["slot"] += 1
+                slot = step["slot"]
+                if slot <= step["count_a"] or step["first"] < slot <= step["first"] + step["count_b"]:
+                    last_issue = max(last_issue, edge)
+                if step["pivot"] and slot == step["first"] + 1:
+                    pivot_back[step["column"] + 1] = edge + 21
+                if slot == step["length"]:
+                    running[tile] = None
+                    last_end = max(last_end, edge)
+                    if step["last"]:
+                        columns_done[tile] += 1
+            if running[tile] is None and not stalled[tile] and queues[tile] and queues[tile][0]["ready"] <= edge:
+                job = queues[tile].pop(0)
+                own = feeds[tile]
+                if back:
+                    first = max(own, RECUR)
+                    count_a, count_b = own, 0 if job["lead"] else own
+                    length = first if job["lead"] else 2 * first
+                    if job["lead"]:
+                        first = length
+                elif job["lead"]:
+                    first, count_a, count_b, length = own + 2, own, 0, own + 2
+                else:
+                    slots = own + len([j for j in range(tile, K, TILES) if job["column"] < j <= job["row"]])
+                    first, count_a, count_b = max(slots, RECUR), slots, slots
+                    length = first + max(slots, 1)
+                pivot = not back and not job["lead"] and job["row"] == job["column"] + 1 and tile == job["row"] % TILES
+                running[tile] = dict(job, slot=0, first=first, count_a=count_a, count_b=count_b, length=length, pivot=pivot)
+
+        # the owner's words
+        if sending is not None and sending["at"] == edge:
+            row, col = sending["row"], sending["column"]
+            inject(edge, col % TILES, {"lead": False, "column": col, "row": row, "last": row == K - 1})
+            if back:
+                gap = 2 * max(feeds_max, RECUR)
+            else:
+                slots = feeds_max + ceil_div(row - col, 8)
+                gap = max(slots, RECUR) + slots + 1
+            sending = dict(sending, row=row + 1, at=edge + gap) if row + 1 < K else None
+
+        # the owner's lead
+        if 0 <= column < K and sending is None:
+            owner = column % TILES
+            if back:
+                ready = lead_edge is not None and lead_edge <= edge
+            else:
+                ready = columns_done[owner] == column and column in pivot_back and pivot_back[column] < edge
+            if ready:
+                inject(edge, owner, {"lead": True, "column": column, "row": column, "last": column == K - 1})
+                if column + 1 < K:
+                    first_gap = 2 * max(feeds_max, RECUR) - 2 if back else max(feeds_max + 2, 9)
+                    sending = {"column": column, "row": column + 1, "at": edge + first_gap}
+                column += -1 if back else 1
+                lead_edge = None
+        if back and column >= 0 and lead_edge is None and last_arrivals[column % TILES] == K - 1 - column:
+            lead_edge = edge + 1
+
+        if not 0 <= column < K and sending is None and not arrivals and not any(running) and not any(queues):
+            return last_issue, last_end
+
+
+def column_cycles(K, N, back):
+    """FACT or BACK from its issue to the next issue."""
+    last_issue, last_end = _column_schedule(K, N, back)
+    return max(last_issue + 13, last_end + 6)
+
+
+def phase_cycles(K, N):
+    """Cycles of each phase whose length depends on K and N alone, with the
+    precoder port always ready. Each is counted from the issue of its command
+    to the issue of the next, ROOTS from the end of the last evaluation to the
+    issue of SCALE. POWER and the evaluations are given by normalization_cycles."""
+    beats = N * ceil_div(K, 2)
+    return {
+        "CONFIG": 9,
+        "COPY": 10 + ceil_div(K, 2) * ceil_div(N, 8),
+        "GRAM": gram_cycles(K, N),
+        "FACT": column_cycles(K, N, back=False),
+        "BACK": column_cycles(K, N, back=True),
+        "ROOTS": 5 + 29 * K,
+        "SCALE": 21 + ceil_div(K, 2) + K * ceil_div(N, 8),
+        "UNLOAD": beats + 13,
+    }
+
+
+# Normalization unit
+
+# Tiles 2 to 5 sit one register closer to the unloader than the others.
+TILE_SKEW = [0, 0, -1, -1, -1, -1, 0, 0]
+
+
+def power_beat_ready(K, feeds, tile):
+    """Cycle from the issue of POWER at which the tile's first b_t beat is in the unloader."""
+    groups = [min(8, K - k) for k in range(0, K, 8)]
+    return 13 + max(feeds, 1) * sum(2 * max(g, RECUR) for g in groups) + min(groups[-1], RECUR) + TILE_SKEW[tile]
+
+
+def eval_beat_ready(K, feeds, tile):
+    """Cycle from the issue of EVAL at which the tile's summary beat is in the unloader."""
+    slots = ceil_div(feeds, 2)
+    extra = [0, 1, 3, 4 + K, 7 + 4 * K][slots]
+    return 28 + (17 * K + 1) // 2 + extra + TILE_SKEW[tile]
+
+
+def _norm_unit(K, N, power, positive=None, outcome=None):
+    """Steps the normalization unit, the unloader's request queue and the
+    sequencer's wait through POWER or one EVAL. Returns the cycles from the
+    issue of the command to the issue of the next one."""
+    groups = ceil_div(K, 4)
+    last = K - 1
+    feeds = [len(tile_feeds(t, N)) for t in range(TILES)]
+    ready_rule = power_beat_ready if power else eval_beat_ready
+    ready = [ready_rule(K, feeds[t], t) for t in range(TILES)]
+
+    # The beats asked for, by tile: POWER takes each tile's in turn, EVAL
+    # goes round the tiles. A tile's beats follow its first one a cycle apart.
+    if power:
+        order = [t for t in range(TILES) for _ in range(groups)]
+    else:
+        order = [r % TILES for r in range((groups + 1) * TILES)]
+    available = []
+    for index, tile in enumerate(order):
+        available.append(ready[tile] - 1 + order[:index].count(tile))
+
+    if outcome is not None:
+        over, capped, loads = outcome["over"], outcome["capped"], outcome["loads"]
+
+    state = "SUM_TARGET" if power else "STREAM"
+    requests_left = len(order)
+    next_request = 0
+    budget = 2
+    request_valid = False
+    queue = []
+    reply_valid = False
+    replies = 0
+    results = {}
+    in_flight = 0
+    issue_valid = False
+    divisions = {}
+    pending = 0
+    division_gap = 0
+    beam = lane = group = tile = 0
+    read_index = 0
+    read_ready = read_positive = False
+    skip_left = 0
+    merging = scan_full = factor_held = False
+    scan_group = 0
+
+    cycle = 1
+    while True:
+        result = results.pop(cycle, None)
+        chain_now = result == "chain"
+        division_done = divisions.pop(cycle, False)
+        reply_ready = replies != 0
+        request_now = requests_left != 0 and budget != 0
+        take = bool(queue) and cycle >= available[queue[0]]
+        operation = None
+        pop = False
+        push = False
+        start_division = False
+        following = state
+
+        if state == "SUM_TARGET":
+            operation = "beam"
+            following = "SUM_BEAT"
+
+        elif state == "SUM_BEAT":
+            if reply_ready and (tile == 0 or group != 0 or lane != 0 or in_flight == 0):
+                if beam <= last and tile != 0:
+                    operation = "beam"
+                pop = lane == 3
+                beam += 1
+                if lane == 3:
+                    if group == groups - 1:
+                        group = 0
+                        beam = 0
+                        if tile == 7:
+                            following = "SUM_DRAIN"
+                        tile = (tile + 1) % TILES
+                    else:
+                        group += 1
+                lane = (lane + 1) % 4
+
+        elif state == "SUM_DRAIN":
+            if in_flight == 0:
+                read_index = 0
+                read_ready = False
+                following = "BEAM_SCAN"
+
+        elif state == "BEAM_SCAN":
+            # s2 = P_beam / b, a division every eight cycles, or zero for an idle beam
+            if division_done:
+                operation = "beam"
+            elif read_ready and beam <= last and not read_positive:
+                operation = "beam"
+            kept = pending - division_done
+            advance = False
+            if beam <= last:
+                if read_ready and read_positive:
+                    if division_gap == 0 and kept != 2:
+                        push = advance = start_division = True
+                elif read_ready and not division_done:
+                    advance = True
+            elif pending == 0:
+                following = "FINISH"
+            read_positive = read_index <= last and positive[read_index]
+            read_ready = not advance
+            if advance:
+                beam += 1
+                read_index = beam
+
+        elif state == "STREAM":
+            if read_index + 2 > last:
+                tile = 0
+                following = "FEED_MERGE"
+            read_index += 2
+
+        elif state == "FEED_MERGE":
+            pop = reply_ready
+            if reply_ready:
+                if tile == 7:
+                    following = "DECIDE"
+                tile = (tile + 1) % TILES
+
+        elif state == "DECIDE":
+            merging = True
+            scan_full = False
+            group = lane = 0
+            skip_left = groups * TILES
+            following = "PASS" if over and not capped else "SKIP"
+
+        elif state == "SKIP":
+            pop = reply_ready
+            if reply_ready:
+                skip_left -= 1
+                if skip_left == 0:
+                    following = "CAP_RECIP" if over else "FINISH"
+
+        elif state == "PASS":
+            # Merge one group of G from the tiles while the one before sends its divisions
+            take_beat = merging and reply_ready and (tile != 7 or not scan_full)
+            pop = take_beat
+            if not chain_now and (factor_held or division_done):
+                operation = "chain"
+            kept = pending - division_done
+            next_lane, next_full, next_merging = lane, scan_full, merging
+            if take_beat:
+                if tile == 7:
+                    next_full = True
+                    scan_group = group
+                    next_lane = 0
+                    group += 1
+                    if group == groups:
+                        next_merging = False
+                tile = (tile + 1) % TILES
+            if scan_full:
+                scan_beam = scan_group * 4 + lane
+                loading = scan_beam <= last and loads[scan_beam]
+                if not loading or (division_gap == 0 and kept != 2):
+                    push = start_division = loading
+                    next_lane = (lane + 1) % 4
+                    if lane == 3:
+                        next_full = False
+            finished = not merging and not scan_full and pending == 0 and not factor_held
+            if division_done and (chain_now or factor_held):
+                factor_held = True
+            elif not chain_now:
+                factor_held = False
+            lane, scan_full, merging = next_lane, next_full, next_merging
+            if finished:
+                following = "FINISH"
+
+        elif state == "CAP_RECIP":
+            start_division = push = True
+            following = "CAP_WAIT"
+
+        elif state == "CAP_WAIT":
+            if division_done:
+                following = "CAP_FACTOR"
+
+        elif state == "CAP_FACTOR":
+            operation = "beam"
+            following = "CAP_DRAIN"
+
+        elif state == "CAP_DRAIN":
+            if in_flight == 0 and not issue_valid:
+                beam = 0
+                following = "CAP_SCALE"
+
+        elif state == "CAP_SCALE":
+            operation = "beam"
+            if beam == last:
+                following = "FINISH"
+            beam += 1
+
+        elif state == "FINISH":
+            if in_flight == 0 and not issue_valid:
+                # done, the sequencer's busy flag, its wait, ISSUE and the edge that drives the command
+                return cycle + 5
+
+        # requests to the unloader, two unanswered at most
+        if request_now:
+            requests_left -= 1
+        budget += pop - request_now
+        if take:
+            queue.pop(0)
+        if request_valid:
+            queue.append(next_request)
+            next_request += 1
+        request_valid = request_now
+        replies += reply_valid - pop
+        reply_valid = take
+
+        # the multiply-add lane returns a result seven cycles after the request
+        issuing = chain_now or operation is not None
+        if issuing:
+            results[cycle + 7] = "chain" if operation == "chain" and not chain_now else "beam"
+        in_flight += issuing - (result is not None)
+        issue_valid = issuing
+
+        # the shared divider, ten cycles from the request
+        if division_gap:
+            division_gap -= 1
+        pending += push - division_done
+        if start_division:
+            division_gap = 7
+            divisions[cycle + 10] = True
+
+        state = following
+        cycle += 1
+
+
+def normalization_cycles(K, N, beam_power, evaluations):
+    """POWER and each evaluation, from the issue of its command to the issue
+    of the next. The last evaluation ends where the roots begin."""
+    positive = [is_positive_normal(b) for b in beam_power]
+    power = _norm_unit(K, N, True, positive=positive)
+    return power, [_norm_unit(K, N, False, outcome=outcome) for outcome in evaluations]
+
+
+def update_cycles(K, N, beam_power, evaluations, stalls=0):
+    """CYCLES of an update, with the number of cycles in which the precoder
+    port held pc_valid high and pc_ready low."""
+    phases = phase_cycles(K, N)
+    power, evaluation = normalization_cycles(K, N, beam_power, evaluations)
+    lanes = phases["COPY"] + phases["GRAM"] + phases["FACT"] + phases["BACK"]
+    return lanes + power + sum(evaluation) + phases["ROOTS"] + phases["SCALE"] + phases["UNLOAD"] - 3 + stalls

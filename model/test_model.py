@@ -99,6 +99,70 @@ def test_input_not_finite():
     assert result["flags"]["input_not_finite"]
 
 
+def test_phase_cycles():
+    # The tile description's cluster figures count from cm_valid to the
+    # completion of all eight tiles, four cycles short of the top's issue to
+    # issue.
+    cluster = {(32, 64): {"COPY": 134, "GRAM": 9790, "BACK": 8448}, (64, 64): {"COPY": 262, "GRAM": 35878, "BACK": 33248}}
+    for (K, N), figures in cluster.items():
+        phases = rzfp_model.phase_cycles(K, N)
+        for name, cycles in figures.items():
+            assert phases[name] == cycles + 4, (K, N, name, phases[name])
+
+    # Gram groups: a full group of eight rows costs 16 slots, a short one the recurrence twice
+    assert rzfp_model.gram_cycles(1, 8) == 100 + 2 * 13
+    assert rzfp_model.gram_cycles(9, 16) == 110 + 2 * (29 + 17 + 15 + 6 * 13)
+
+    # One beam: the lead alone after the first pivot, the last issue at tile 7
+    single = rzfp_model.phase_cycles(1, 8)
+    assert single["FACT"] == 22 + 2 * 7 + 2 + 13
+    assert single["UNLOAD"] == 8 + 13
+
+    # More feeds never shorten a column phase
+    for K in (3, 9, 17):
+        previous = None
+        for N in (8, 16, 37, 64):
+            both = rzfp_model.column_cycles(K, N, back=False) + rzfp_model.column_cycles(K, N, back=True)
+            assert previous is None or both >= previous
+            previous = both
+
+
+def test_normalization_cycles():
+    K, N = 8, 16
+    one = fp32.bits(1.0)
+    quiet = {"over": False, "capped": False, "loads": [False] * K}
+
+    # An idle beam needs no division, so it shortens POWER
+    busy, _ = rzfp_model.normalization_cycles(K, N, [one] * K, [quiet])
+    idle, _ = rzfp_model.normalization_cycles(K, N, [0] * K, [quiet])
+    assert idle < busy
+
+    # Past the first two, each loading beam adds a division eight cycles after the last
+    passes = []
+    for count in range(K + 1):
+        pass_made = {"over": True, "capped": False, "loads": [k < count for k in range(K)]}
+        passes.append(rzfp_model.normalization_cycles(K, N, [one] * K, [pass_made])[1][0])
+    assert all(passes[count + 1] - passes[count] == 8 for count in range(2, K))
+
+    # A final evaluation drops the G beats, shorter than any pass
+    _, final = rzfp_model.normalization_cycles(K, N, [one] * K, [quiet])
+    assert final[0] < min(passes)
+
+
+def test_update_cycles():
+    K, N = 3, 37
+    beam_power = [fp32.bits(1.0)] * K
+    evaluations = [{"over": True, "capped": False, "loads": [True, True, False]},
+                   {"over": False, "capped": False, "loads": [False] * K}]
+    phases = rzfp_model.phase_cycles(K, N)
+    power, each = rzfp_model.normalization_cycles(K, N, beam_power, evaluations)
+    total = sum(phases[name] for name in ("COPY", "GRAM", "FACT", "BACK", "ROOTS", "SCALE", "UNLOAD"))
+    assert rzfp_model.update_cycles(K, N, beam_power, evaluations) == total + power + sum(each) - 3
+
+    # Every cycle the port holds a beat back adds one
+    assert rzfp_model.update_cycles(K, N, beam_power, evaluations, stalls=7) == total + power + sum(each) + 4
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

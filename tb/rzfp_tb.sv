@@ -34,6 +34,12 @@ module rzfp_tb;
   // to reach their reset values.
   localparam int BUS_RESET_EDGES = 4;
 
+  // The sequencer drives COPY onto cm_valid this many edges after the edge
+  // that takes the last channel beat of the matrix, or after the edge that
+  // takes the previous update's last precoder beat, whichever is later.
+  localparam int COPY_AFTER_LOAD = 21;
+  localparam int COPY_AFTER_OUTPUT = 14;
+
   // Register offsets
   localparam logic [31:0] ID = 32'h00;
   localparam logic [31:0] CTRL = 32'h04;
@@ -174,6 +180,7 @@ module rzfp_tb;
   int          matrix_k [MAX_MATRICES];
   int          matrix_n [MAX_MATRICES];
   int          matrix_beats [MAX_MATRICES];
+  longint      matrix_cycles [MAX_MATRICES];
   int          matrix_offset [MAX_MATRICES];
   logic [127:0] expected_beats [MAX_BEATS];
 
@@ -189,8 +196,8 @@ module rzfp_tb;
   int     out_beat = 0;
   int     beat_mismatches = 0;
   longint load_done_cycle [MAX_UPDATES];
-  longint first_beat_cycle [MAX_UPDATES];
   longint done_cycle [MAX_UPDATES];
+  longint stall_cycles [MAX_UPDATES];
   int     done_id [MAX_UPDATES];
   bit     last_beat_before = 1'b0;
   bit     pc_waiting = 1'b0;
@@ -380,13 +387,17 @@ module rzfp_tb;
       matrix_k[id] = words[base][6:0];
       matrix_n[id] = words[base][22:16];
       matrix_beats[id] = words[base + 6];
+      matrix_cycles[id] = words[base + 7];
       matrix_offset[id] = beats_loaded;
       if (matrix_k[id] < 1 || matrix_k[id] > 64 || matrix_n[id] < 1 || matrix_n[id] > 64) begin
         fatal($sformatf("%s: SIZE %08h is out of range", case_label(id), matrix_size[id]));
       end
-      if (matrix_beats[id] != matrix_n[id] * ((matrix_k[id] + 1) / 2) || words[base + 7] != words[base + 6]) begin
-        fatal($sformatf("%s: beat counts %0d and %0d do not match K = %0d, N = %0d", case_label(id),
-                        words[base + 6], words[base + 7], matrix_k[id], matrix_n[id]));
+      if (matrix_beats[id] != matrix_n[id] * ((matrix_k[id] + 1) / 2)) begin
+        fatal($sformatf("%s: %0d beats do not match K = %0d, N = %0d", case_label(id), matrix_beats[id],
+                        matrix_k[id], matrix_n[id]));
+      end
+      if (matrix_cycles[id] <= matrix_beats[id] || matrix_cycles[id] > update_limit(id)) begin
+        fatal($sformatf("%s: expected cycle count %0d is out of range", case_label(id), matrix_cycles[id]));
       end
       if ((matrix_flags[id] & ~FLAGS) != 0 || matrix_passes[id] > 4) begin
         fatal($sformatf("%s: flag mask %08h or passes %0d out of range", case_label(id), matrix_flags[id],
@@ -461,6 +472,22 @@ module rzfp_tb;
     end
   endtask
 
+  // Edges from the copy to the last precoder beat of update ordinal, against
+  // the model's count and the stall cycles the sink made
+  task automatic check_own_count(input int id, input int ordinal);
+    longint copy_edge;
+    longint expected;
+    copy_edge = load_done_cycle[ordinal] + COPY_AFTER_LOAD;
+    if (ordinal > 0 && done_cycle[ordinal - 1] + COPY_AFTER_OUTPUT > copy_edge) begin
+      copy_edge = done_cycle[ordinal - 1] + COPY_AFTER_OUTPUT;
+    end
+    expected = matrix_cycles[id] + stall_cycles[ordinal];
+    if (cycle - copy_edge != expected) begin
+      fail($sformatf("%s: %0d cycles from the copy to the last precoder beat, expected %0d and %0d stall cycles",
+                     case_label(id), cycle - copy_edge, matrix_cycles[id], stall_cycles[ordinal]));
+    end
+  endtask
+
   task automatic precoder_beat();
     int id;
     logic [127:0] expected;
@@ -476,9 +503,6 @@ module rzfp_tb;
         mismatch_detail(id, out_beat, expected, pc_data);
       end
     end
-    if (out_beat == 0 && updates_done < MAX_UPDATES) begin
-      first_beat_cycle[updates_done] = cycle;
-    end
     out_beat++;
     if (out_beat == matrix_beats[id]) begin
       if (beat_mismatches > 0) begin
@@ -488,6 +512,7 @@ module rzfp_tb;
       if (updates_done < MAX_UPDATES) begin
         done_cycle[updates_done] = cycle;
         done_id[updates_done] = id;
+        check_own_count(id, updates_done);
         if (updates_done > 0 && cycle - done_cycle[updates_done - 1] > update_interval_max) begin
           update_interval_max = cycle - done_cycle[updates_done - 1];
         end
@@ -506,6 +531,9 @@ module rzfp_tb;
   // A core reset discards the update, the armed loader and any partial matrix
   task automatic discard_core_state();
     expected_updates.delete();
+    foreach (stall_cycles[i]) begin
+      stall_cycles[i] = 0;
+    end
     out_beat = 0;
     beat_mismatches = 0;
     loads_started = 0;
@@ -546,6 +574,9 @@ module rzfp_tb;
 
       if (ch_valid && ch_ready) begin
         channel_beat();
+      end
+      if (pc_valid && !pc_ready && updates_done < MAX_UPDATES) begin
+        stall_cycles[updates_done]++;
       end
       if (pc_valid && pc_ready) begin
         if ($isunknown(pc_data)) begin
@@ -746,7 +777,6 @@ module rzfp_tb;
     int          ordinal;
     longint      began;
     longint      limit;
-    longint      earliest_copy;
     logic [31:0] status;
     logic [31:0] passes;
     logic [31:0] cycles;
@@ -782,19 +812,13 @@ module rzfp_tb;
       fail($sformatf("%s: PASSES reads %0d, expected %0d", case_label(id), passes[2:0], matrix_passes[id]));
     end
 
-    // CYCLES runs from the copy, which cannot start before the matrix was in
-    // and the previous output had ended, to the last precoder beat
     reg_read(CYCLES, cycles);
-    earliest_copy = load_done_cycle[ordinal];
-    if (ordinal > 0 && done_cycle[ordinal - 1] > earliest_copy) begin
-      earliest_copy = done_cycle[ordinal - 1];
+    if (cycles != matrix_cycles[id] + stall_cycles[ordinal]) begin
+      fail($sformatf("%s: CYCLES reads %0d, expected %0d and %0d stall cycles", case_label(id), cycles,
+                     matrix_cycles[id], stall_cycles[ordinal]));
     end
-    if (cycles > done_cycle[ordinal] - earliest_copy + 2 || cycles + 2 < done_cycle[ordinal] - first_beat_cycle[ordinal]) begin
-      fail($sformatf("%s: CYCLES reads %0d, outside %0d to %0d from the port activity", case_label(id), cycles,
-                     done_cycle[ordinal] - first_beat_cycle[ordinal], done_cycle[ordinal] - earliest_copy));
-    end
-    $display("update %0d status: %s, STATUS %03h, PASSES %0d, CYCLES %0d", ordinal, case_label(id), status,
-             passes[2:0], cycles);
+    $display("update %0d status: %s, STATUS %03h, PASSES %0d, CYCLES %0d with %0d stall cycles", ordinal,
+             case_label(id), status, passes[2:0], cycles, stall_cycles[ordinal]);
     if (cycles > cycles_read_max) begin
       cycles_read_max = cycles;
     end
@@ -975,6 +999,7 @@ module rzfp_tb;
     load_case("zero_beam", first);
     load_case("nonfinite", first);
     load_case("overflow", first);
+    load_case("overflow_wide", first);
     u_sink.stall_chance = 32;
     u_sink.max_stall = 6;
     carried = 32'h0;

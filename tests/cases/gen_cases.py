@@ -62,14 +62,16 @@ def write_case(name, description, matrices, jobs):
         flags = result["flags"]
         mask = sum(1 << bit for key, bit in FLAG_BITS.items() if flags[key])
         beats = N * ((K + 1) // 2)
-        config += ["%08x" % value for value in (K | (N << 16), alpha, p_beam, p_feed, mask, result["passes"], beats, beats)]
+        inter = result["intermediates"]
+        cycles = rzfp_model.update_cycles(K, N, inter["beam_power"], inter["evaluations"])
+        config += ["%08x" % value for value in (K | (N << 16), alpha, p_beam, p_feed, mask, result["passes"], beats, cycles)]
         beats_in += feed_beats(lambda n, k: words[k][n], K, N)
         beats_out += feed_beats(lambda n, k: result["W"][n][k], K, N)
         raised = [key for key in FLAG_BITS if flags[key]]
         summary.append("%dx%d passes %d%s" % (K, N, result["passes"], (" " + ",".join(raised)) if raised else ""))
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
-    files = {"cfg.hex": (config, "Configuration and expected status. " + description),
+    files = {"cfg.hex": (config, "Configuration, expected status and cycles. " + description),
              "in.hex": (beats_in, "Channel port beats."),
              "out.hex": (beats_out, "Expected precoder port beats.")}
     for file_name, (lines, what) in files.items():
@@ -288,6 +290,31 @@ def build(name, jobs):
                    [(rzfp_model.words_from_array(weak), 8, 16, fp32.bits(0.25), fp32.bits(1e30), fp32.bits(1e30)),
                     (rzfp_model.words_from_array(crowded), 8, 16, fp32.bits(0.01), fp32.bits(1e38), fp32.bits(3e38))],
                    jobs)
+    elif name == "overflow_wide":
+        # Beam 1 is 1e15 times stronger than the others, so b(1) is tiny and
+        # P_beam / b(1) overflows to +Inf
+        matrices = []
+        for K, seed in ((3, 330), (11, 331)):
+            H = report.representative_channel(K, 37, seed)
+            H[1] *= 1e15
+            matrices.append((rzfp_model.words_from_array(H), K, 37, alpha_for(37), feed_limit(K, 37, 2.0),
+                             fp32.bits(1e30)))
+
+        # Beam 1 has no gain on feed 4, then on feed 36, and the others little, so
+        # its share there is Inf * 0 = NaN. Tile 4 then holds +Inf as the feed
+        # maximum of one of the two feeds and a finite share for the other, and
+        # only beam 0 loads the NaN feed. A wrong feed maximum there changes the
+        # beams that load in the first pass, and so only the cycle count.
+        for feed in (4, 36):
+            H = report.representative_channel(3, 37, 330)
+            H[1] *= 1e15
+            H[1, feed] = 0
+            H[0, feed] *= 1e-3
+            H[2, feed] *= 1e-4
+            matrices.append((rzfp_model.words_from_array(H), 3, 37, alpha_for(37), feed_limit(3, 37, 2.0),
+                             fp32.bits(1e30)))
+        write_case(name, "3 x 37 and 11 x 37 with beam 1 at 1e15 and P_beam 1e30, so s2(1) is +Inf, then 3 x 37 "
+                   "with beam 1 also at zero gain on feed 4, then on feed 36.", matrices, jobs)
     elif name.startswith("passes_"):
         target = {"passes_1": 1, "passes_2": 2, "passes_3": 3}[name]
         matrix, seed, structure, headroom = search_passes(target)
@@ -299,7 +326,8 @@ def build(name, jobs):
 
 NAMES = ["workload", "full_64x64", "tall_64x8", "single_beam", "small_odd", "small_7x13", "small_sizes", "reset_core",
          "reset_bus", "rank_deficient", "zero_beam", "nonfinite", "passes_1", "passes_2", "passes_3", "passes_binades",
-         "passes_cap", "passes_cap_finite", "overflow"]
+         "passes_cap", "passes_cap_finite", "overflow",
+         "overflow_wide"]
 
 
 def main():

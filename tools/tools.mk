@@ -1,5 +1,5 @@
-# Tools behind the make stages: synthesis (gatesyn), layout (laypnr) and
-# equivalence (eqcheck). The Makefile names none of them.
+# Tools behind the make stages: synthesis (gatesyn), layout (laypnr),
+# equivalence (eqcheck) and simulation (poppy). The Makefile names none of them.
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
@@ -21,3 +21,7 @@ layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -effort $(PNR_EFFO
 # $(call equivalence,FOLDER,STAGE,TOP,CLOCKS,BLACKBOXES,LIBS,SOURCES): STAGE is
 # synth or final, the netlist FOLDER/STAGE.v
 equivalence = tools/eqcheck.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
+
+# $(call bench_runs,WRAPPER): the testbench's runs in the four-state
+# simulator, under the pivot-loop wrapper with WRAPPER = pivot_loop
+bench_runs = $(if $(filter pivot_loop,$(1)),PIVOT_LOOP=1 )BUILD=$(BUILD) THREADS=$(THREADS) tools/bench.sh poppy

@@ -22,7 +22,7 @@ ci: ci-function-top ci-function-tile ci-flow
 
 # Parts of CI that share no outputs, so .ci/run starts them side by side
 .PHONY: ci-function-top ci-function-tile ci-flow
-ci-function-top: test-model test-units bench-top
+ci-function-top: test-model test-units bench-top bench-pivot-loop
 ci-function-tile: bench-tile
 ci-flow: synth-tile place-tile synth-top place-top early equivalence check-floorplan check-floorplan-fails \
   eco-tile handoff eco-top check-routed check-routed-fails equivalence-final
@@ -48,6 +48,12 @@ bench-top:
 	signoff run signoff/top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top.bench -j $(THREADS)
 bench-tile:
 	signoff run signoff/tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tile.bench -j $(THREADS)
+
+# The bench's runs again under a wrapper that times the pivot loop, which
+# sign-off's bench may not do since the wrapper looks inside the design
+.PHONY: bench-pivot-loop
+bench-pivot-loop:
+	$(call bench_runs,pivot_loop)
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).
 RTL ?= rtl

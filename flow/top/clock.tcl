@@ -460,15 +460,15 @@ estimate_parasitics -placement -spef_file $build/cts.spef
 file rename -force $build/cts_SS.spef $build/cts.spef
 file delete $build/cts_FF.spef
 
-# The H-tree's wires get twice the width and spacing on M6 and M7. The rule
-# goes on last, because estimates in this session would count the wider wire
-# while a later session reading the database does not, and the timing here
-# should not rest on it.
-if {[$block findNonDefaultRule clock_tree] eq "NULL"} {
-  create_ndr -name clock_tree -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The H-tree's wires keep four times the spacing on M6 and M7, two free
+# tracks on each side, at the layers' own width. A wider wire is not in their
+# table of widths, and the router then drops the whole rule, spacing too:
+# signal wires ran on the next track and the east taps came 22 ps late (r16).
+if {[$block findNonDefaultRule clock_spacing] eq "NULL"} {
+  create_ndr -name clock_spacing -spacing {M6:M7 *4}
 }
 foreach net $tree_nets {
-  assign_ndr -ndr clock_tree -net [$net getName]
+  assign_ndr -ndr clock_spacing -net [$net getName]
 }
 
 write_db $build/cts.odb.tmp

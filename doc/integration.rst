@@ -38,8 +38,10 @@ The top grid has M1 and M2 rails under its own cells with via stacks up to
 M5 straps (0.12 um wide, a pair every 5.4 um). M6 straps (0.288 um, a pair
 every 5.464 um) and M7 straps (0.416 um, a pair every 5.4 um) run over the
 spine and the tiles. The tiles bring their supply up to M5 straps, which the
-top's M6 straps cross and join. Nothing but M8 and M9 crosses the monitor
-keep-out at x = 136 to 176 um, y = 126.6 to 166.6 um.
+top's M6 straps cross and join. Over each tile an M7 pair is centred on each
+pair of the tile's pins, and over the spine, the channels and the margins
+the M7 pairs keep one pitch for the whole die. Nothing but M8 and M9 crosses
+the monitor keep-out at x = 136 to 176 um, y = 126.6 to 166.6 um.
 
 The M8 and M9 mesh carries the block's supply. The M9 straps are 2 um wide,
 the widest that the kit allows, and each net has four in every 40 um, all
@@ -61,8 +63,9 @@ mean height of its pin shapes, so the whole current of a tile (96 mA at TT)
 enters the top grid along one row at the tile's middle. The grid is built
 round these two rows. The M6 pitch is set so that a whole number of pitches
 lies between them, and a pair straddles each row with its straps 0.192 um
-either side of it. An M8 pair is centred on each row, and the M7 pairs, every
-5.4 um, join the two. flow/top/pdn.tcl takes the rows from the placed tiles.
+either side of it. An M8 pair is centred on each row, and the M7 pairs on the
+tiles' pins join the two next to every pin. flow/top/pdn.tcl takes the rows
+from the placed tiles and the pins from the tile's LEF.
 
 Bumps
 -----
@@ -103,8 +106,7 @@ on the rows
 and four M9 straps of each net in 40 um                  2.43%  1.95%
 and 0.96 um M8 pairs every 5.29 um, bump rows 21.2 um    2.08%  1.90%
 apart
-and all four M9 straps of a net under its pads (this     1.97%  1.80%
-grid)
+and all four M9 straps of a net under its pads          1.97%  1.80%
 =======================================================  =====  =====
 
 These figures come from OpenROAD's static analysis (analyze_power_grid) with
@@ -112,5 +114,6 @@ sign-off's feed points and its way of loading the tiles. The same analysis
 gave 5.46% on the database of r13's sign-off run, as sign-off did. They rest
 on the tile power of r13, which uses typical-only SRAM views, so they are
 estimates. The sign-off drop analysis with the workload's activity on the
-routed top decides. VDD is only 0.03 points under the top's share, which
-leaves almost nothing for the routed top's own figure.
+routed top decides. On the routed top with this plan it read 1.97% on VDD and
+1.80% on VSS (run r16), and 1.36% and 1.20% (run r18) once the M7 pairs over
+the tiles were centred on the tiles' pins.

@@ -708,16 +708,23 @@ away. The top grid therefore has:
 - an M6 pair straddling each tile row, on a pitch of about 5.46 um that fits
   a whole number of pairs between the two rows,
 - an M8 pair of 0.96 um straps centred on each row, in pairs every 5.29 um,
-- M7 pairs every 5.4 um, which join M6 to M8 next to the pins,
+- M7 pairs every 5.4 um, which join M6 to M8 next to the pins. Over the
+  spine and the channels they keep the core's pitch, and over each tile a
+  pair is centred on each of the tile's pin pairs,
 - four 2 um M9 straps of each net in every 40 um, all under the net's
   column of bumps, and
 - bump rows 21.2 um apart, placed so that each tile row lies halfway
   between a VSS row and a VDD row.
 
-With this grid the placed top drops 1.97% on VDD and 1.80% on VSS (run r14,
-estimates on typical-only SRAM views), just under the top's 2%. Most of what
-is left lies in the M7 pairs and the M9 straps that bring the current from
-the bump rows to the tile rows, and in the M6 pair along the row.
+The tile columns are 156 um apart, which is not a multiple of the pins'
+5.4 um pitch, and the south row is turned, so an M7 pitch shared by the whole
+die leaves each tile at its own distance from the straps. With such a pitch
+the routed top dropped 1.97% on VDD and 1.80% on VSS at sign-off (run r16),
+and the drop of each tile followed the length of M6 between its pins and
+the nearest M7 strap of their net, up to 2.45 um at u_tile7. With the M7
+pairs on the tiles' own pins the routed top drops 1.36% on VDD and 1.20% on
+VSS at sign-off (run r18). All four figures are estimates on typical-only
+SRAM views.
 
 Test case files
 ---------------

@@ -88,8 +88,38 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles bring their supply pins up on M5, under the M6 straps
-define_pdn_grid -name tiles -macro -cells rzfp_tile -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M6}
+# Tiles bring their supply pins up on M5, under the M6 straps. Over a tile
+# the M7 pairs sit on its own pin pairs instead of on the core's pitch, which
+# the tile columns, 156 um apart, do not share. On that pitch the pins of the
+# south tiles lay up to 2.4 um along the M6 strap from the nearest M7 strap
+# of their net, and that M6 run carried the largest part of the drop.
+set tile_master [[ord::get_db] findMaster rzfp_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+foreach net {VDD VSS} {
+  set xs {}
+  foreach pin [[$tile_master findMTerm $net] getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set xs [lsort -real $xs]
+  set pin_x($net) [lindex $xs 0]
+  set pin_pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+set m7_width 0.416
+set m7_spacing 0.416
+set m7_half [expr {($m7_width + $m7_spacing) / 2}]
+set pair [expr {($pin_x(VDD) + $pin_x(VSS)) / 2}]
+set west_net [expr {$pin_x(VSS) < $pin_x(VDD) ? "GROUND" : "POWER"}]
+set east_net [expr {$west_net eq "GROUND" ? "POWER" : "GROUND"}]
+foreach {orient centre first} [list R0 $pair $west_net R180 [expr {$tile_width - $pair}] $east_net] {
+  set offset [expr {fmod($centre - $m7_half, $pin_pitch)}]
+  define_pdn_grid -name tiles_$orient -macro -cells rzfp_tile -orient $orient -halo {0 0 0 0} -grid_over_boundary
+  add_pdn_stripe -grid tiles_$orient -layer M7 -width $m7_width -spacing $m7_spacing -pitch [format %.4f $pin_pitch] \
+    -offset [format %.4f $offset] -starts_with $first
+  add_pdn_connect -grid tiles_$orient -layers {M5 M6}
+  add_pdn_connect -grid tiles_$orient -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid tiles_$orient -layers {M7 M8}
+}
 
 pdngen

@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 }
 report_power
 
-# The kit leaves M8 and M9 without resistance; sign-off takes 0.01 on both
+# The kit leaves M8 and M9 without resistance. This estimate gives them 0.01,
+# far below the 0.401 ohm a square of sign-off's analysis (r18), so it reads
+# drop in the M8 and M9 mesh low and is no guide there.
 if {$level eq "top"} {
   set_layer_rc -layer M8 -resistance 0.01
   set_layer_rc -layer M9 -resistance 0.01

@@ -74,9 +74,9 @@ Notes on the status:
   unit is 336,000 cells with two lanes and 303,500 with one, so two lanes
   are kept as the nearer to the planned 320,000. See the run record of the
   cells by unit.
-* R10: after routing (run r16) the latest tap arrives at 274.0 ps
-  before the tap balance and 279.9 ps after it, a tile pin to its flops
-  takes 228.8 to 250.8 ps, and the root pin to any flop 527.0 ps, against
-  650 ps, all at SS.
+* R10: after routing (run r19) the latest tap arrives at 257.3 ps, and the
+  root pin to any flop takes 505.1 ps, against 650 ps, both at SS. In r16,
+  with the tap balance then in the ECO, a tile pin to its flops took 228.8 to
+  250.8 ps.
 * R11: the pivot path is timed with the rest of the top in sign-off's slack
   check on extracted wires (run r16).

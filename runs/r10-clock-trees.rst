@@ -98,7 +98,8 @@ plus the view's insertion (232 ps at the tap's slew) with the late derate.
 RVT cells in the H-tree gave 332 ps at a tap, so it is LVT. Its
 non-default rule (twice the width and spacing on M6 and M7) goes on after
 the last estimate, since a session that reads the database does not count
-it.
+it. (r19 found that the router dropped this rule, because of its width, and
+replaced it with one of spacing alone.)
 
 ======  ======================  ========================  =============
 column  local tree ends (ps)    tiles' latest flop (ps)   delay buffers

@@ -20,7 +20,7 @@ TREE_GOALS = cts-top clock-figures clock-figures-fails $(TOP)/cts.odb
 CLOCK_TILE_VIEWS ?= $(if $(filter-out $(TREE_GOALS),$(MAKECMDGOALS)),$(TILE)/handoff,$(TILE)/views)
 CLOCK_VIEW_FILES = $(addprefix $(CLOCK_TILE_VIEWS)/,rzfp_tile.lef rzfp_tile_SS.lib rzfp_tile_TT.lib rzfp_tile_FF.lib)
 
-$(eval $(call hashed,$(TOP)/cts.hash,$(TOP)/place.odb $(CLOCK_VIEW_FILES) $(TOP_FLOW) flow/top/clock.tcl,$(LAYOUT_SETTINGS)))
+$(eval $(call hashed,$(TOP)/cts.hash,$(TOP)/place.odb $(CLOCK_VIEW_FILES) $(TOP_FLOW) flow/top/clock.tcl tools/tree_hooks.tcl,$(LAYOUT_SETTINGS)))
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	@echo "clock tree: top"
 	@TILE_VIEWS=$(CLOCK_TILE_VIEWS) $(call layout,flow/top/clock.tcl,$(TOP)/clock.log)

@@ -471,6 +471,17 @@ foreach net $tree_nets {
   assign_ndr -ndr clock_spacing -net [$net getName]
 }
 
+# Every net between the tree's buffers keeps to M6 and M7 and is routed
+# before the signals. Left to the router, the inner columns' second level
+# and the east's first level ran 30 um on M4 and M5 where the spine's buses
+# held the M6 tracks, and their taps came up to 35 ps after the outer
+# columns' (r21).
+source tools/tree_hooks.tcl
+route_first_on_layers M6-M7 [lmap net $tree_nets {
+  if {[string match clock_pin_* [$net getName]]} continue
+  $net getName
+}]
+
 write_db $build/cts.odb.tmp
 file rename -force $build/cts.odb.tmp $build/cts.odb
 write_def $build/cts.def

@@ -74,9 +74,7 @@ Notes on the status:
   unit is 336,000 cells with two lanes and 303,500 with one, so two lanes
   are kept as the nearer to the planned 320,000. See the run record of the
   cells by unit.
-* R10: after routing (run r19) the latest tap arrives at 257.3 ps, and the
-  root pin to any flop takes 505.1 ps, against 650 ps, both at SS. In r16,
-  with the tap balance then in the ECO, a tile pin to its flops took 228.8 to
-  250.8 ps.
+* R10: on the final top (run r21) the root pin to any flop takes 507.7 ps,
+  against 650 ps, and a tile pin to its flops 228.8 to 250.8 ps, both at SS.
 * R11: the pivot path is timed with the rest of the top in sign-off's slack
   check on extracted wires (run r16).

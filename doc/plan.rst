@@ -600,13 +600,19 @@ tiles' internal insertion. flow/top/clock.tcl removes any earlier tree and
 builds this one from a clean database.
 
 The tree's wires on M6 and M7 keep four times the minimum spacing at the
-layers' own width, so that no spine bus runs on the next track. The east
-arms run among more of the spine's buses than the west ones, and with signal
-wires on the next track they arrived up to 22 ps later (run r16). With the
-spacing kept, the routed taps spread 11.3 ps at SS and 8.9 ps at FF from the
-tree alone (run r19), and no ECO balances them. The rule keeps the width,
-because a wider wire is not in the layers' table of widths and the router
-then drops the whole rule.
+layers' own width, so that no spine bus runs on the next track, and the
+router takes the tree's nets first and holds them to M6 and M7. The rule
+keeps the width, because a wider wire is not in the layers' table of widths
+and the router then drops the whole rule. The east arms run among more of
+the spine's buses than the west ones, and with signal wires on the next
+track they arrived up to 22 ps later (run r16). With the spacing kept, the
+routed taps spread 11.3 ps at SS and 8.9 ps at FF from the tree alone on the
+power grid of r17 (run r19). On the final grid the second level of column
+390 is still pushed onto M4 in the centre channel, and the tree alone
+spreads 22.6 ps at SS and 19.0 ps at FF (run r21). The top's ECO stage
+therefore balances the taps on the routed database: a tap more than 12 ps
+ahead of the latest gets a small buffer in front of its tap buffer (23 ps at
+SS), which leaves 6.2 ps at SS and 6.6 ps at FF.
 
 Clock budgets are latest arrivals at SS with the 5% late derate:
 
@@ -616,7 +622,7 @@ budget                         limit     plan
 root pin to tile tap                     320 ps at most
 tile pin to flop                         210 to 270 ps
 root pin to any flop           650 ps    (320 + 270) x 1.05 = 620 ps
-tap arrival spread             20 ps     matched lengths, layers and buffers
+tap arrival spread             20 ps     matched, then balanced in the ECO
 skew within a tile             60 ps
 skew tile to tile              120 ps
 =============================  ========  ==================================

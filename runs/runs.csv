@@ -29,3 +29,7 @@ r16-top-route,2026-12-21,top,routed (flow),25.3,0.0,-9.7 (before ECO),0,0,50726,
 r16-top-signoff,2026-12-21,top,sign-off (routed),37.5 (SS),0.0,3.1 (FF),0,0,50890,9620.9
 r17-tile-signoff,2026-12-21,tile,sign-off (make signoff; clean checkout),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
 r17-top-signoff,2026-12-21,top,sign-off (make signoff; clean checkout),37.5 (SS),0.0,3.1 (FF),0,0,50890,9620.9
+r18-top-grid,2026-12-22,top,sign-off power and drop (routed),35.4 (SS),0.0,5.1 (FF),0,0,52601,9714.2
+r19-top-tree,2026-12-22,top,sign-off slack and routing (routed),35.1 (SS),0.0,7.05 (FF),0,0,,
+r21-tile-signoff,2026-12-22,tile,sign-off (routed),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
+r21-top-signoff,2026-12-22,top,sign-off (routed),44.4 (SS),0.0,8.3 (FF),0,0,51812,9730.8

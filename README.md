@@ -13,36 +13,38 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, on the RTL of
-commit 6a6b474 and the flow of commit 90083ea (run records r15 and r16
-in runs/). Both levels are **signed off**: the tile's whole run and then
-the top's, with the tile as a hardened block, give SIGNOFF PASS. `make
-signoff`, run as one command on a clean checkout of commit c2832bd (same RTL
-and flow), rebuilt the same layouts byte for byte and passed every step with
-the same figures (r17). Figures that rest on the SRAMs use their
-typical-only timing views and are estimates.
+The figures below come from the runs named in the last column (records in
+runs/). The RTL is that of commit 6a6b474 at both levels. The tile's layout
+is that of r15, the top's that of commit 10b6666, with the power grid of r18
+and the tree of r19 and r21. Both levels are **signed off**: the tile's whole
+run and then the top's, with the tile as a hardened block, give SIGNOFF PASS
+under the limits that carry the frozen outlines (r21). Figures that rest on
+the SRAMs or on the tiles' power use their typical-only views and are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | sign-off bench, workload run |
-| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r15, r16 |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r15, r16 |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r15, r16 |
-| tile outline at RTL freeze | 62% utilization | 146 x 113.6 um, 62.15% routed | r15 |
-| die outline | two rows of four tiles, channels at most 12 um | 624 x 293.2 um (0.183 mm2), 10 um channels | r15 |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +37.5 ps | r15, r16 |
-| hold slack at FF, sign-off | at least 0 | tile +7.9 ps, top +3.1 ps | r15, r16 |
-| flat timing across both levels, routed, both modes | clean | setup +22.0 ps at SS, hold +6.6 ps at FF (the flow's extraction) | r16 |
-| ring-link hold at FF, worst link, flat | at least 0 | +103.9 ps (tile 1 to 2) | r16 |
+| CYCLES of every update against the model | exact | 46 of 46 updates read over the bus, every update by the bench's own count | r20, r21 |
+| pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot of every run (529 pivots) | r20 |
+| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r21 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r21 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r21 |
+| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r21 |
+| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r21 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +44.4 ps | r21 |
+| hold slack at FF, sign-off | at least 0 | tile +7.9 ps, top +8.3 ps | r21 |
+| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.9 ps at FF | r21 |
+| ring-link hold at FF, worst link, flat | at least 0 | +100.8 ps (tile 1 to 2) | r21 |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | constraints/ |
-| root pin to any flop, SS | 650 ps | 527.0 ps (routed) | r16 |
-| tap arrival spread, SS / FF | 20 ps | 17.3 / 8.8 ps (routed, after the tap balance) | r16 |
-| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 39.3 ps (routed, flat) | r16 |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r16 |
-| SLVT share of cells | at most 35% | 10.4% tile, 13.2% top | r16 |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.97% / VSS 1.80% | r15, r16 |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r15, r16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r15, r16, r17 |
+| root pin to any flop, SS | 650 ps | 507.7 ps (routed) | r21 |
+| tap arrival spread, SS / FF | 20 ps | 6.2 / 6.6 ps after the ECO's tap balance; the tree alone 22.6 / 19.0 ps | r21 |
+| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 28.0 ps (routed, flat) | r21 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 5.4% top | r21 |
+| SLVT share of cells | at most 35% | 10.4% tile, 10.8% top | r21 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% | r21 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r21 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r21 |
 
 ## RTL freeze
 
@@ -55,37 +57,51 @@ the RTL needs a reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents, the
-bit-exact reference model and its test cases, the RTL of both levels, the
-self-checking testbench, coverage and mutants, the constraints of both
-modes, synthesis, scan, placement, the clock trees with the scripted H-tree,
-routing, ECO, GDS and hand-off views of both levels, the whole sign-off of
-both levels (SIGNOFF PASS), the project's own checks (unknown outputs, scan
-shift, flat timing, clock figures, cell shares, the floorplan check and the
-routed gate), and CI through detailed routing with equivalence of the final
-netlists.
+bit-exact reference model with the update's cycle count and its test cases,
+the RTL of both levels, the self-checking testbench with the exact CYCLES
+check and the pivot-loop wrapper, coverage and mutants, the constraints of
+both modes, synthesis, scan, placement, the clock trees with the scripted
+H-tree, routing, ECO, GDS and hand-off views of both levels, the whole
+sign-off of both levels (SIGNOFF PASS, r21), the project's own checks
+(unknown outputs, scan shift, flat timing on the flow's and on sign-off's
+parasitics, clock figures, cell shares, the floorplan check and the routed
+gate), and CI in three parts side by side through detailed routing with
+equivalence of the final netlists.
 
-`make signoff` has been run once as one command on a clean checkout of
-commit c2832bd (r17): it rebuilt both levels to GDS and their hand-off
-views, and both whole sign-off runs, the project's own checks, the clock
-figures, the routed gate and the final equivalence passed, in 151 minutes
-with eight threads.
+Open:
 
-Open: no target, sign-off check or project check is open, and
-signoff/pending is empty. Still to do: a bench case and an exact cycle check
-that kill the top's surviving mutant 6 (below). Not run: the sign-off
-command's release bars (`signoff run --release`).
+- The tap spread from the H-tree alone is 22.6 ps at SS and 19.0 ps at FF on
+  the final top, against 20 ps, so the ECO still balances the taps (6.2 /
+  6.6 ps after it). Two attempts are recorded: a spacing rule that the
+  router keeps (11.3 / 8.9 ps on the grid of r17, 34.9 / 29.4 ps on the grid
+  of r18), and the tree held to M6 and M7 and routed first (22.6 / 19.0 ps).
+  What limits it is the second level of column 390, which the spine's signal
+  wires push onto M4 for 34 um in the centre channel (r19, r21). A third
+  attempt, a corridor kept free of signal wires along that channel, has not
+  been made.
+- `make signoff` has not been run as one command on a clean checkout of the
+  present commit. r17 did so for the layouts before r18.
+- The sign-off command's release bars (`signoff run --release`) were not run.
 
-Weaknesses that stand with the pass: the top's VDD drop is 1.97% against
-2%, and rests on the tiles' power with typical-only SRAM views and on the
-drop analysis loading each tile at the mean height of its pins; the top's
-hold at FF holds by 3.1 ps; the top's mutant bar (26 of 30 against 26) rests
-on a survivor that the prover settles in about 80 s, which is why the top's
-configuration doubles every tool's time-out. Of the 14 surviving mutants
-(7 at each level), 12 are judged unreachable by reasoning, with hand-made
-copies of them simulated but not proved. The top's survivor 6 is reachable
-through timing only, since it changes CYCLES and no output word, and stands
-because the bench has no exact cycle check. The top's survivor 100 is
-undecided, since the mutant as described is caught by every run (r17).
+signoff/pending is empty.
+
+Weaknesses that stand with the pass: the top's drop figures rest on the
+tiles' power with typical-only SRAM views and on the drop analysis loading
+each tile at the mean height of its pins. The top's tap balance is tuned on
+one extraction and moves with every reroute. The ECO's hold round reads the
+flow's extraction after the tap balance, and aims 4 ps higher to meet
+sign-off's figure by an offset measured in r16 (in r21 the round padded to
+11 ps, the flow read +10.8 ps and sign-off +8.3 ps). The top's configuration
+doubles every tool's time-out, because in r17 a survivor that decided the
+mutant bar took the prover about 80 s. Of the 13 surviving mutants (7 at the
+tile, 6 at the top), 12 are judged unreachable by reasoning, with hand-made
+copies of them simulated but not proved (r17). The top's survivor 100 is
+undecided, since the mutant as described is caught by every run. The top's
+survivor 6 of r17 is now caught by the exact CYCLES check in the bench's
+errors run (r21). The cycle rules of the plan hold for two lanes only, and
+the cycle at which a tile's first beat reaches the unloader in POWER and
+EVAL was fitted on 208 shapes rather than traced through the tile's RTL
+(r20).
 
 ## Using the repository
 
@@ -99,12 +115,15 @@ undecided, since the mutant as described is caught by every run (r17).
 | `make routed-images` | the pictures of both routed levels in doc/ |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
-| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases (151 minutes with eight threads, r17) |
+| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases, the flat timing summary on sign-off's parasitics included (151 minutes with eight threads in r17, before that summary) |
+| `make flat-timing-signoff` | the hand-off's flat timing summary, build/checks/flat_signoff/summary.rpt, on sign-off's extraction of both final layouts |
+| `make bench-pivot-loop` | the bench's ten runs under the wrapper that times the pivot loop |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
 
-CI runs the model and unit benches and the sign-off command's lock,
-design, bench, mutants and coverage checks at both levels. It then builds
+CI runs the model and unit benches, the bench's runs under the pivot-loop
+wrapper, and the sign-off command's lock, design, bench, mutants and
+coverage checks at both levels. It then builds
 both levels through placement, with early sign-off and the floorplan check
 on the placed DEF, and on through the clock trees, routing, the ECO and the
 tile's hand-off views, on which the top is routed. The gate
@@ -121,12 +140,36 @@ netlists are proved equal to the RTL, with scan_en held at 0 and the scan
 outputs left out, because the chains are stitched in layout. The floorplan
 check and the gate also run in CI on inputs broken on purpose and must fail
 there (`check-floorplan-fails`, `check-routed-fails`), and the gate must
-name every fault planted in its input. With four threads, CI on the RTL and
-flow of commit 12006db took about 57 minutes, run in three parts: the
-model and unit benches with the top's function checks 22 minutes, the tile's
-function checks 11 (mutants take most of both), and the flow from synthesis
-to the last equivalence check 24, of which sign-off's extraction of the
-routed top took 9.
+name every fault planted in its input.
+
+CI runs in three parts side by side, which write no common files: the model
+and unit benches with the top's function checks (`make ci-function-top`),
+the tile's function checks (`make ci-function-tile`), and the flow from
+synthesis to the last equivalence check (`make ci-flow`), in which make
+starts the top once the tile's views exist. `.ci/run` gives each part its
+own threads and its own log in build/ci, reports each part as it ends and
+shows the end of the log of a part that failed. The other parts still run
+to their end, and CI then exits with a non-zero status. `make ci` runs the
+same steps one after another. On an idle machine the 15 cores are split as
+6 threads for the top's function checks, 3 for the tile's and two flow
+stages at a time with 3 threads each (FUNCTION_TOP_THREADS,
+FUNCTION_TILE_THREADS, FLOW_JOBS and FLOW_THREADS set them). That split has
+not been timed yet.
+
+CI with this arrangement, on commit 386a2fb with it applied, passed in 39 minutes with 8 threads,
+while other layout jobs on the machine kept the load average between 7 and
+19 (mostly 10 to 15), so these times are pessimistic:
+
+| part | threads | minutes |
+|---|---|---|
+| model and unit benches, the top's function checks | 3 | 35 (unit benches 8, mutants take most of the rest) |
+| the tile's function checks | 2 | 18 |
+| flow, one stage at a time | 3 | 39 (early sign-off 11, sign-off's extraction of the routed top 13) |
+
+The flow alone, two stages at a time with 4 threads each, took 24 minutes
+under the same load on commit 9c00fbf with the arrangement applied, and gave the same
+final DEF at both levels. With four threads and the parts one after
+another, CI on commit 12006db took 57 minutes.
 
 The project needs the installed `signoff` command, Verilator 5, OpenROAD,
 KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and

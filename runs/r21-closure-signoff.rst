@@ -148,3 +148,20 @@ Not run
 commit: the levels were built and judged step by step in the working
 checkout, with the tile's stages of r17 kept. Sign-off's release bars were
 not run.
+
+CI
+--
+
+A clean clone of commit 10b6666 ran ``.ci/run`` with an empty home folder
+and passed in 25 minutes (``real 25m3.660s``), with nothing else running on
+the machine. The three parts took 25 minutes (the model and unit benches,
+the pivot-loop bench and the top's function checks, 6 threads), 13 minutes
+(the tile's function checks, 3 threads) and 23 minutes (the flow, two
+stages at a time with 3 threads each)::
+
+  ci: function-tile passed after 13 minutes
+  ci: flow passed after 23 minutes
+  ci: function-top passed after 25 minutes
+  ci: every stage passed
+
+The later commits change documents only.

@@ -150,26 +150,22 @@ starts the top once the tile's views exist. `.ci/run` gives each part its
 own threads and its own log in build/ci, reports each part as it ends and
 shows the end of the log of a part that failed. The other parts still run
 to their end, and CI then exits with a non-zero status. `make ci` runs the
-same steps one after another. On an idle machine the 15 cores are split as
-6 threads for the top's function checks, 3 for the tile's and two flow
-stages at a time with 3 threads each (FUNCTION_TOP_THREADS,
-FUNCTION_TILE_THREADS, FLOW_JOBS and FLOW_THREADS set them). That split has
-not been timed yet.
+same steps one after another. The 15 cores are split as 6 threads for the
+top's function checks, 3 for the tile's and two flow stages at a time with
+3 threads each (FUNCTION_TOP_THREADS, FUNCTION_TILE_THREADS, FLOW_JOBS and
+FLOW_THREADS set them).
 
-CI with this arrangement, on commit 386a2fb with it applied, passed in 39 minutes with 8 threads,
-while other layout jobs on the machine kept the load average between 7 and
-19 (mostly 10 to 15), so these times are pessimistic:
+A clean clone of commit 10b6666 passed `.ci/run` in 25 minutes with that
+split, on a machine with nothing else running (r21):
 
 | part | threads | minutes |
 |---|---|---|
-| model and unit benches, the top's function checks | 3 | 35 (unit benches 8, mutants take most of the rest) |
-| the tile's function checks | 2 | 18 |
-| flow, one stage at a time | 3 | 39 (early sign-off 11, sign-off's extraction of the routed top 13) |
+| model and unit benches, the pivot-loop bench, the top's function checks | 6 | 25 |
+| the tile's function checks | 3 | 13 |
+| flow, two stages at a time | 2 x 3 | 23 |
 
-The flow alone, two stages at a time with 4 threads each, took 24 minutes
-under the same load on commit 9c00fbf with the arrangement applied, and gave the same
-final DEF at both levels. With four threads and the parts one after
-another, CI on commit 12006db took 57 minutes.
+With four threads and the parts one after another, CI on commit 12006db
+took 57 minutes.
 
 The project needs the installed `signoff` command, Verilator 5, OpenROAD,
 KLayout, Python 3 with NumPy, and the synthesis, layout, simulation and

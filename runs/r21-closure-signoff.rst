@@ -57,6 +57,46 @@ reads the hold of the spine's paths about 4 ps better than sign-off's (4.3 ps
 in r16). The hold round that follows therefore pads every end under 11 ps to
 11 ps, so that sign-off reads about 7 ps.
 
+Third attempt: a corridor in the centre channel (trial, not signed off)
+-----------------------------------------------------------------------
+
+After the whole runs a third attempt was routed in a scratch clone of
+commit 4dacf6f with the stages of this run copied in, from the same tree
+(``make eco-top`` and ``make clock-figures-final``, twelve threads). It cuts
+the global router's capacity on M6 by 80% in two bands at the spine's
+centre, along the horizontal runs of the tree's second levels, so that the
+signal wires keep out of them and the tree's nets, routed first, take
+them::
+
+  foreach {x1 x2} {68 244 380 556} {
+    set_global_routing_region_adjustment [list $x1 145.0 $x2 148.5] -layer M6 -adjustment 0.8
+  }
+
+The second level of column 390 then ran 78.5 um on M6 and 0.6 um on M4
+(34.3 um on M4 before). The first level of the east took 11.5 um on M4 and
+the stub of column 390 still 25.9 um on M5. On sign-off's extraction of the
+routed top the taps spread 10.1 ps at SS and 8.3 ps at FF, and the ECO's tap
+balance then found no tap more than 12 ps ahead and added nothing:
+
+=============================================  ===================  ===================
+figure                                         r21 (signed off)     third attempt
+=============================================  ===================  ===================
+tap spread, routed, tree alone, SS / FF        22.6 / 19.0 ps       10.1 / 8.3 ps
+tap spread, final, SS / FF                     6.2 / 6.6 ps         11.2 / 9.0 ps
+                                               (after the balance)  (no balance buffer)
+root pin to any flop, SS                       507.7 ps             486.8 ps
+skew tile to tile, SS                          28.0 ps              33.2 ps
+setup / hold, flow, final                      +27.4 / +10.8 ps     +27.6 / +11.0 ps
+top cells                                      51,812               52,393
+=============================================  ===================  ===================
+
+So the tree alone meets the specification's 20 ps at both corners with this
+corridor. The change is not in the flow yet, because the signed-off layout
+of this run does not carry it. Taking it in means removing the tap balance,
+letting the hold round time on sign-off's extraction again at 7 ps, and
+repeating the top's whole run. The trial's sign-off checks, own checks and
+drop were not run.
+
 Sign-off
 --------
 

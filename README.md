@@ -71,14 +71,17 @@ equivalence of the final netlists.
 Open:
 
 - The tap spread from the H-tree alone is 22.6 ps at SS and 19.0 ps at FF on
-  the final top, against 20 ps, so the ECO still balances the taps (6.2 /
-  6.6 ps after it). Two attempts are recorded: a spacing rule that the
-  router keeps (11.3 / 8.9 ps on the grid of r17, 34.9 / 29.4 ps on the grid
-  of r18), and the tree held to M6 and M7 and routed first (22.6 / 19.0 ps).
-  What limits it is the second level of column 390, which the spine's signal
-  wires push onto M4 for 34 um in the centre channel (r19, r21). A third
-  attempt, a corridor kept free of signal wires along that channel, has not
-  been made.
+  the signed-off top, against 20 ps, so its ECO still balances the taps
+  (6.2 / 6.6 ps after it). The second level of column 390 is pushed onto M4
+  for 34 um where the spine's signal wires hold the M6 tracks of the centre
+  channel. Three attempts are recorded (r19, r21): a spacing rule that the
+  router keeps (11.3 / 8.9 ps on the grid of r17, 34.9 / 29.4 ps on the
+  final grid), the tree held to M6 and M7 and routed first (22.6 / 19.0 ps),
+  and a corridor in the centre channel, where the global router's M6
+  capacity is cut so that signals keep out (10.1 / 8.3 ps routed, 11.2 / 9.0 ps final,
+  with no balance buffer). The third meets the limit from the tree alone on a
+  routed trial, but is not yet in the flow: the top's whole run must be
+  repeated with it and without the tap balance.
 - `make signoff` has not been run as one command on a clean checkout of the
   present commit. r17 did so for the layouts before r18.
 - The sign-off command's release bars (`signoff run --release`) were not run.

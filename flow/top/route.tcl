@@ -30,6 +30,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A corridor for the H-tree's second levels. Their horizontal runs at the
+# spine's centre (y = 145 to 148.5 um, x = 68 to 244 and 380 to 556 um) met
+# the spine's buses on M6, and the taps of the inner columns came up to
+# 21 ps late (r21). The global router's M6 capacity is cut there by 0.8,
+# which the tree's nets, routed first, keep, and the signals take other
+# tracks. The taps then spread at most 11.2 ps with no balancing buffer.
+foreach {x1 x2} {68 244 380 556} {
+  set_global_routing_region_adjustment [list $x1 145.0 $x2 148.5] -layer M6 -adjustment 0.8
+}
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 stage_report $build global

@@ -148,6 +148,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 -include flow/clock.mk
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/release.mk
 
 # Early sign-off of constraints and taps on the placed levels
 early: $(TILE)/place.odb $(TOP)/place.odb

@@ -140,11 +140,14 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 # the top takes it as a hardened block, and the top's tree is balanced to the
 # routed tile's views. After the build every step runs, even where one
 # before it failed, and any failure fails the target.
+#   SIGNOFF_FLAGS="--release --record" applies the release bars and records
+#   the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds $(TOP_HANDOFF)/views.done
 	@status=0; \
-	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) || status=1; \
-	signoff run signoff/top.toml $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) || status=1; \
+	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/top.toml $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) CHECK_STAGE=final checks || status=1; \
 	$(MAKE) flat-timing-signoff || status=1; \
 	$(MAKE) clock-figures-final || status=1; \

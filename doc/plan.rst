@@ -609,10 +609,15 @@ track they arrived up to 22 ps later (run r16). With the spacing kept, the
 routed taps spread 11.3 ps at SS and 8.9 ps at FF from the tree alone on the
 power grid of r17 (run r19). On the final grid the second level of column
 390 is still pushed onto M4 in the centre channel, and the tree alone
-spreads 22.6 ps at SS and 19.0 ps at FF (run r21). The top's ECO stage
-therefore balances the taps on the routed database: a tap more than 12 ps
-ahead of the latest gets a small buffer in front of its tap buffer (23 ps at
-SS), which leaves 6.2 ps at SS and 6.6 ps at FF.
+spreads 22.6 ps at SS and 19.0 ps at FF (run r21).
+
+The global router therefore keeps a corridor for the second levels: along
+their horizontal runs at the spine's centre (y = 145 to 148.5 um, x = 68 to
+244 and 380 to 556 um) its M6 capacity is cut by 0.8, which the tree's nets,
+routed first, keep, while the spine's buses take other tracks
+(flow/top/route.tcl). The final top's taps then spread 11.2 ps at SS and
+9.0 ps at FF from the tree alone, with no balancing buffer (run r22), and the
+ECO no longer touches the tree.
 
 Clock budgets are latest arrivals at SS with the 5% late derate:
 
@@ -622,7 +627,7 @@ budget                         limit     plan
 root pin to tile tap                     320 ps at most
 tile pin to flop                         210 to 270 ps
 root pin to any flop           650 ps    (320 + 270) x 1.05 = 620 ps
-tap arrival spread             20 ps     matched, then balanced in the ECO
+tap arrival spread             20 ps     matched arms and a routing corridor
 skew within a tile             60 ps
 skew tile to tile              120 ps
 =============================  ========  ==================================

@@ -67,11 +67,10 @@ routed tile's views built, this rebuilds it from the placed database:
 
   make build/top/cts.odb THREADS=8
 
-that is, with build/top/place.odb and build/tile/handoff in place:
+which runs clock.tcl in the layout tool on build/top/place.odb, with the
+routed tile's views in build/tile/handoff. tools/README.rst in the
+repository names the tool and its version.
 
-  TILE_VIEWS=build/tile/handoff <laypnr> -exit -no_init -no_splash -threads 8 flow/top/clock.tcl
-
-where <laypnr> is the layout tool named in the repository's tools/README.rst.
 figures_SS.txt, figures_TT.txt and figures_FF.txt are the tap arrivals,
 spread, insertion and skew of the final layout (make clock-figures-final).
 EOF

@@ -21,17 +21,17 @@ top,bench_cycles,34888
 top,bench_lanes,16
 top,bench_passes,2
 top,bench_update_cycles,34894
-top,cell_area_um2,9730.78
+top,cell_area_um2,9572.92
 top,core_area_um2,180816
 top,die_area_um2,182957
 top,excepted_endpoints,780
 top,exceptions,16
-top,hold_slack_ns,0.008307
+top,hold_slack_ns,0.00705
 top,max_delays_ns,10.909
 top,period_ns,0.909
-top,power_mw,548.801
-top,setup_slack_ns,0.044374
+top,power_mw,548.702
+top,setup_slack_ns,0.042193
 top,synth_cells,36496
 top,timed_endpoints,68524
 top,update_lane_cycles,558304
-top,wire_length_um,807293
+top,wire_length_um,802738

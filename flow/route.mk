@@ -140,8 +140,9 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 # the top takes it as a hardened block, and the top's tree is balanced to the
 # routed tile's views. After the build every step runs, even where one
 # before it failed, and any failure fails the target.
-#   SIGNOFF_FLAGS="--release --record" applies the release bars and records
-#   the figures in runs/signoff.csv.
+#   SIGNOFF_FLAGS=--release applies the release bars, which compare the
+#   figures with runs/signoff.csv. The command refuses --record beside
+#   --release, so the figures are recorded in a run of their own.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds $(TOP_HANDOFF)/views.done

@@ -33,3 +33,7 @@ r18-top-grid,2026-12-22,top,sign-off power and drop (routed),35.4 (SS),0.0,5.1 (
 r19-top-tree,2026-12-22,top,sign-off slack and routing (routed),35.1 (SS),0.0,7.05 (FF),0,0,,
 r21-tile-signoff,2026-12-22,tile,sign-off (routed),27.8 (SS),0.0,7.9 (FF),0,0,39057,5765.0
 r21-top-signoff,2026-12-22,top,sign-off (routed),44.4 (SS),0.0,8.3 (FF),0,0,51812,9730.8
+r22-top-corridor,2026-12-22,top,final (routed; the flow's extraction),27.7 (SS),0.0,7.1 (FF),0,0,51219,9572.9
+r22-top-record,2026-12-22,top,sign-off record (routed),42.2 (SS),0.0,7.05 (FF),0,0,51219,9572.9
+r22-tile-release,2026-12-22,tile,sign-off with release bars (make signoff; clean checkout),27.8 (SS),0.0,7.85 (FF),0,0,39057,5765.0
+r22-top-release,2026-12-22,top,sign-off with release bars (make signoff; clean checkout),42.2 (SS),0.0,7.05 (FF),0,0,51219,9572.9

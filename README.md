@@ -11,40 +11,60 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 
 ![Routed top level: eight tiles around the spine, the monitor keep-out in black](doc/top_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit 4a64543, tagged v1.0. A clean checkout of it was
+rebuilt with an empty build folder by one command line, which builds both
+levels to GDS, runs the sign-off command's whole run at both levels with its
+release bars and the project's own checks, gathers the hand-off package and
+reads it back (runs/r22-release.rst):
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release; make release; make release-check-fails
+
+Both levels give **SIGNOFF PASS** with the release bars, and
+signoff/pending is empty. The package in build/release/ holds, for each
+level, the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final
+netlist, sign-off's SPEF, the SDC of both modes and a table of every port's
+budget, and for the top also the H-tree script with the command that
+rebuilds the tree, the flat timing summary and the bump plan, with a
+manifest of sha256 sums and the commit. The chip team starts with the
+integration notes (doc/integration.rst), and the release note
+(doc/release-1.0.rst) lists the package, the weaknesses that stand and what
+was not run. The tools and the step each one runs are in tools/README.rst.
+Commits after the tag change documents, run records and one comment in
+flow/route.mk, none of which changes what a step runs.
+
 ## Targets and results
 
-The figures below come from the runs named in the last column (records in
-runs/). The RTL is that of commit 6a6b474 at both levels. The tile's layout
-is that of r15, the top's that of commit 10b6666, with the power grid of r18
-and the tree of r19 and r21. Both levels are **signed off**: the tile's whole
-run and then the top's, with the tile as a hardened block, give SIGNOFF PASS
-under the limits that carry the frozen outlines (r21). Figures that rest on
-the SRAMs or on the tiles' power use their typical-only views and are
-estimates.
+Every figure comes from the release run, r22-release, on the layouts of
+commit 4a64543, unless the last column names another run. The RTL is that
+of commit 6a6b474 at both levels. Figures that rest on the SRAMs or on the
+tiles' power use their typical-only views and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | sign-off bench, workload run |
+| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | r22-release, workload run |
 | CYCLES of every update against the model | exact | 46 of 46 updates read over the bus, every update by the bench's own count | r20, r21 |
 | pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot of every run (529 pivots) | r20 |
-| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r21 |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r21 |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r21 |
-| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r21 |
-| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r21 |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +44.4 ps | r21 |
-| hold slack at FF, sign-off | at least 0 | tile +7.9 ps, top +8.3 ps | r21 |
-| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.9 ps at FF | r21 |
-| ring-link hold at FF, worst link, flat | at least 0 | +100.8 ps (tile 1 to 2) | r21 |
+| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r22-release |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r22-release |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r22-release |
+| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r22-release |
+| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r22-release |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | r22-release |
+| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | r22-release |
+| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | r22-release |
+| ring-link hold at FF, worst link, flat | at least 0 | +100.6 ps (tile 1 to 2) | r22-release |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | constraints/ |
-| root pin to any flop, SS | 650 ps | 507.7 ps (routed) | r21 |
-| tap arrival spread, SS / FF | 20 ps | 6.2 / 6.6 ps after the ECO's tap balance; the tree alone 22.6 / 19.0 ps | r21 |
-| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 28.0 ps (routed, flat) | r21 |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 5.4% top | r21 |
-| SLVT share of cells | at most 35% | 10.4% tile, 10.8% top | r21 |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% | r21 |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r21 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | r21 |
+| root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | r22-release |
+| tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | r22-release |
+| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | r22-release |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r22-release |
+| SLVT share of cells | at most 35% | 10.4% tile, 11.2% top | r22-release |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | r22-release |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r22-release |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | r22-release |
+| CI from a clean clone | 30 minutes | 21 minutes | r22-release |
 
 ## RTL freeze
 
@@ -62,49 +82,44 @@ the RTL of both levels, the self-checking testbench with the exact CYCLES
 check and the pivot-loop wrapper, coverage and mutants, the constraints of
 both modes, synthesis, scan, placement, the clock trees with the scripted
 H-tree, routing, ECO, GDS and hand-off views of both levels, the whole
-sign-off of both levels (SIGNOFF PASS, r21), the project's own checks
-(unknown outputs, scan shift, flat timing on the flow's and on sign-off's
-parasitics, clock figures, cell shares, the floorplan check and the routed
-gate), and CI in three parts side by side through detailed routing with
-equivalence of the final netlists.
+sign-off of both levels with the release bars (SIGNOFF PASS), the project's
+own checks (unknown outputs, scan shift, flat timing on the flow's and on
+sign-off's parasitics, clock figures, cell shares, the floorplan check and
+the routed gate), the hand-off package with its read-back, and CI in three
+parts side by side through detailed routing with equivalence of the final
+netlists.
 
-Open:
+The tap spread is met by the H-tree script alone. Of three recorded
+attempts (r19, r21), the third, a corridor in the spine's centre channel
+where the global router's M6 capacity is cut along the tree's second levels,
+is in the flow since r22. It gives 11.2 ps at SS and 9.0 ps at FF with no
+balancing buffer, and the ECO's tap balance is gone. The top's hold round now pads to 7 ps on
+sign-off's own extraction, so the margin it aims at is the one that
+sign-off reads.
 
-- The tap spread from the H-tree alone is 22.6 ps at SS and 19.0 ps at FF on
-  the signed-off top, against 20 ps, so its ECO still balances the taps
-  (6.2 / 6.6 ps after it). The second level of column 390 is pushed onto M4
-  for 34 um where the spine's signal wires hold the M6 tracks of the centre
-  channel. Three attempts are recorded (r19, r21): a spacing rule that the
-  router keeps (11.3 / 8.9 ps on the grid of r17, 34.9 / 29.4 ps on the
-  final grid), the tree held to M6 and M7 and routed first (22.6 / 19.0 ps),
-  and a corridor in the centre channel, where the global router's M6
-  capacity is cut so that signals keep out (10.1 / 8.3 ps routed, 11.2 / 9.0 ps final,
-  with no balance buffer). The third meets the limit from the tree alone on a
-  routed trial, but is not yet in the flow: the top's whole run must be
-  repeated with it and without the tap balance.
-- `make signoff` has not been run as one command on a clean checkout of the
-  present commit. r17 did so for the layouts before r18.
-- The sign-off command's release bars (`signoff run --release`) were not run.
+Nothing is pending. These weaknesses stand with the pass:
 
-signoff/pending is empty.
-
-Weaknesses that stand with the pass: the top's drop figures rest on the
-tiles' power with typical-only SRAM views and on the drop analysis loading
-each tile at the mean height of its pins. The top's tap balance is tuned on
-one extraction and moves with every reroute. The ECO's hold round reads the
-flow's extraction after the tap balance, and aims 4 ps higher to meet
-sign-off's figure by an offset measured in r16 (in r21 the round padded to
-11 ps, the flow read +10.8 ps and sign-off +8.3 ps). The top's configuration
-doubles every tool's time-out, because in r17 a survivor that decided the
-mutant bar took the prover about 80 s. Of the 13 surviving mutants (7 at the
-tile, 6 at the top), 12 are judged unreachable by reasoning, with hand-made
-copies of them simulated but not proved (r17). The top's survivor 100 is
-undecided, since the mutant as described is caught by every run. The top's
-survivor 6 of r17 is now caught by the exact CYCLES check in the bench's
-errors run (r21). The cycle rules of the plan hold for two lanes only, and
-the cycle at which a tile's first beat reaches the unloader in POWER and
-EVAL was fitted on 208 shapes rather than traced through the tile's RTL
-(r20).
+- The SRAMs have typical-only timing views. Their paths are timed with
+  twice the OCV derate, and the tiles' power, the top's power and both
+  rails' drop rest on them, so those figures are estimates. The drop
+  analysis loads each tile at one point of each supply pin, at the mean
+  height of its pin shapes.
+- Hold margins are thin by design. The tile's hold repair keeps a 5 ps
+  margin and the top's ECO pads every end to 7 ps, and sign-off reads
+  +7.85 ps and +7.05 ps at FF.
+- Of the 13 surviving mutants (7 at the tile, 6 at the top), 12 are judged
+  unreachable by reasoning, with hand-made copies of them simulated but not
+  proved (r17). The top's survivor 100 is undecided, since the mutant as
+  described is caught by every run. The top's configuration doubles every
+  tool's time-out, because in r17 a survivor that decided the mutant bar
+  took the prover about 80 s.
+- The plan's cycle rules hold for two lanes only, and the cycle at which a
+  tile's first beat reaches the unloader in POWER and EVAL was fitted on
+  208 matrix shapes rather than traced through the tile's RTL (r20).
+- The SDC files source the sign-off command's clock-arrival helper, which a
+  chip flow must replace (doc/integration.rst, section Views).
+- No gate-level simulation with back-annotated delays was run, and the
+  package was not read by a chip-level flow.
 
 ## Using the repository
 
@@ -118,7 +133,10 @@ EVAL was fitted on 208 shapes rather than traced through the tile's RTL
 | `make routed-images` | the pictures of both routed levels in doc/ |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
-| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases, the flat timing summary on sign-off's parasitics included (151 minutes with eight threads in r17, before that summary) |
+| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases, the flat timing summary on sign-off's parasitics included (90 minutes with eight threads from a clean checkout in r22-release); `SIGNOFF_FLAGS=--release` adds the command's release bars |
+| `make release` | the hand-off package of both levels in build/release/, from the final databases, with MANIFEST.sha256, then its read-back |
+| `make release-check` | the read-back alone (`scripts/check_release.py`): every LEF and Liberty pin against the netlist's ports, and the manifest against the files |
+| `make release-check-fails` | the read-back on two damaged copies of the package, a pin cut from the tile's LEF and a byte added to the top's GDS, each of which must fail |
 | `make flat-timing-signoff` | the hand-off's flat timing summary, build/checks/flat_signoff/summary.rpt, on sign-off's extraction of both final layouts |
 | `make bench-pivot-loop` | the bench's ten runs under the wrapper that times the pivot loop |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
@@ -158,14 +176,14 @@ top's function checks, 3 for the tile's and two flow stages at a time with
 3 threads each (FUNCTION_TOP_THREADS, FUNCTION_TILE_THREADS, FLOW_JOBS and
 FLOW_THREADS set them).
 
-A clean clone of commit 10b6666 passed `.ci/run` in 25 minutes with that
-split, on a machine with nothing else running (r21):
+A clean clone of commit 4a64543 passed `.ci/run` in 21 minutes with that
+split, on a machine with nothing else running (r22-release):
 
 | part | threads | minutes |
 |---|---|---|
-| model and unit benches, the pivot-loop bench, the top's function checks | 6 | 25 |
-| the tile's function checks | 3 | 13 |
-| flow, two stages at a time | 2 x 3 | 23 |
+| model and unit benches, the pivot-loop bench, the top's function checks | 6 | 21 |
+| the tile's function checks | 3 | 10 |
+| flow, two stages at a time | 2 x 3 | 15 |
 
 With four threads and the parts one after another, CI on commit 12006db
 took 57 minutes.
@@ -182,6 +200,8 @@ build/ holds every result and can be a link to a folder elsewhere.
 - doc/interface.rst: ports, registers and the behaviour at them
 - doc/design_review.rst: faults found in the plan and their coverage
 - doc/tile.rst: the tile's design
-- doc/integration.rst: what the chip needs at the block's edge
+- doc/integration.rst: the integration notes, what the chip team needs
+  from each view and what the chip must keep
+- doc/release-1.0.rst: the release note of release 1.0
 - runs/: the run table and a record of each run that decided something
 - model/report.txt: FP32 accuracy and normalization pass counts

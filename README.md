@@ -93,9 +93,9 @@ The tap spread is met by the H-tree script alone. Of three recorded
 attempts (r19, r21), the third, a corridor in the spine's centre channel
 where the global router's M6 capacity is cut along the tree's second levels,
 is in the flow since r22. It gives 11.2 ps at SS and 9.0 ps at FF with no
-balancing buffer, and the ECO's tap balance is gone. The top's hold round now pads to 7 ps on
-sign-off's own extraction, so the margin it aims at is the one that
-sign-off reads.
+balancing buffer, and the ECO's tap balance is gone. The top's hold round
+now pads to 7 ps on sign-off's own extraction, so the margin it aims at is
+the one that sign-off reads.
 
 Nothing is pending. These weaknesses stand with the pass:
 

@@ -149,6 +149,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/release.mk
+-include flow/eco.mk
 
 # Early sign-off of constraints and taps on the placed levels
 early: $(TILE)/place.odb $(TOP)/place.odb

@@ -104,10 +104,11 @@ writes.
 ======  =======  ======  ==========  ===========================================
 offset  name     access  reset       contents
 ======  =======  ======  ==========  ===========================================
-0x00    ID       RO      0x525A0110  bits 31:16 0x525A, 15:8 version 1, 7:0
+0x00    ID       RO      0x525A0210  bits 31:16 0x525A, 15:8 version 2, 7:0
                                      total lanes (8 x LANES)
 0x04    CTRL     RW      0           bit 0 start (write 1, reads 0), bit 1
-                                     continuous, bit 2 irq enable
+                                     continuous, bit 2 irq enable, bit 3
+                                     start-error irq enable
 0x08    STATUS   mixed   0           see below
 0x0C    SIZE     RW      0x00400020  bits 6:0 K, bits 22:16 N
 0x10    ALPHA    RW      0           FP32
@@ -137,12 +138,34 @@ bit  name               access  meaning
 ===  =================  ======  ==============================================
 
 Bits 4 to 7 are set, together with done, CYCLES and PASSES, when an update
-completes; they accumulate until cleared. irq is 1 while STATUS.done and
-CTRL.irq_enable are both 1.
+completes; they accumulate until cleared.
+
+irq is a level. It is 1 while STATUS.done and CTRL bit 2 are both 1, or while
+STATUS.start_ignored or STATUS.config_refused is 1 and CTRL bit 3 is 1:
+
+    irq = (done and CTRL[2]) or ((start_ignored or config_refused) and CTRL[3])
+
+irq is registered, so it follows a change of these bits, whether by a write,
+a W1C clear, a completion or a start decision, one hclk cycle after the data
+phase that makes it, and it is 0 during a bus reset. With CTRL bit 3 at 0,
+every register but ID behaves as in version 1 of the interface (release 1.0),
+whose ID read 0x525A0110 and whose CTRL bit 3 read 0 and ignored writes.
+Software that waits for the interrupt after a start should set both enables,
+so that a start that is ignored or refused raises irq as well. It then reads
+STATUS to tell the cases apart and clears the flag that it has handled.
 
 A write takes effect at the end of its data phase, so a read in the next
 transfer returns the new value. A W1C write and a completion that set the
-same bit in the same cycle leave the bit set.
+same bit in the same cycle leave the bit set. The same holds for
+start_ignored and config_refused: a flag set in the cycle of a W1C write of
+that flag stays set, and irq stays 1 if CTRL bit 3 is 1. Of the causes of
+these flags, only a start dropped by a core reset (see Starting updates) can
+fall in the data phase of a STATUS write, since a refused or ignored start
+is decided in the data phase of its own CTRL write. A W1C write followed at
+once by a refused start leaves config_refused 0 for one cycle and then 1, and
+irq follows it. A CTRL write that sets start together with bit 3 uses the new
+bit 3 for the irq of that start's own decision, since both take effect at the
+end of the same data phase.
 
 Resets
 ------

@@ -25,3 +25,7 @@ equivalence = tools/eqcheck.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
 # $(call bench_runs,WRAPPER): the testbench's runs in the four-state
 # simulator, under the pivot-loop wrapper with WRAPPER = pivot_loop
 bench_runs = $(if $(filter pivot_loop,$(1)),PIVOT_LOOP=1 )BUILD=$(BUILD) THREADS=$(THREADS) tools/bench.sh poppy
+
+# $(call eco_changed,OLD NETLIST,NEW NETLIST,TOP,FOLDER,LIBS): endpoints whose
+# cones differ, proved by the equivalence checker
+eco_changed = THREADS=$(THREADS) tools/eco_changed.sh $(1) $(2) $(3) $(4) "$(5)"

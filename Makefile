@@ -16,16 +16,19 @@ all: place-tile place-top
 # Every landing: model and unit benches, the sign-off command's function
 # checks, both levels to placement with early sign-off, equivalence and the
 # floorplan check, then both levels through routing and the ECO, the gate on
-# the routed databases and equivalence of the final netlists
+# the routed databases and equivalence of the final netlists, and last the
+# functional ECO of release 1.1 on the routed top with its gate and
+# equivalence
 ci: ci-function-top ci-function-tile ci-flow
 	@echo "ci: every stage passed"
 
 # Parts of CI that share no outputs, so .ci/run starts them side by side
 .PHONY: ci-function-top ci-function-tile ci-flow
-ci-function-top: test-model test-units bench-top bench-pivot-loop
+ci-function-top: test-model test-units test-units-eco bench-top bench-pivot-loop
 ci-function-tile: bench-tile
 ci-flow: synth-tile place-tile synth-top place-top early equivalence check-floorplan check-floorplan-fails \
-  eco-tile handoff eco-top check-routed check-routed-fails equivalence-final
+  eco-tile handoff eco-top check-routed check-routed-fails equivalence-final \
+  eco-top-eco check-routed-eco equivalence-final-eco
 
 # Reference model and FP32 primitives
 test-model:
@@ -39,21 +42,26 @@ test-units:
 	tb/top/run_core_units.sh
 	tb/top/run_bus_side.sh
 
+# The bus side's unit bench again on release 1.1's patched sources
+.PHONY: test-units-eco
+test-units-eco: eco-sources
+	$(ECO_SRC)/tb/top/run_bus_side.sh
+
 # The testbench, its mutants and its coverage through the sign-off command,
-# at both levels
+# at both levels. The top's is release 1.1's, on the patched sources.
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 .PHONY: bench-top bench-tile
 bench: bench-top bench-tile
-bench-top:
-	signoff run signoff/top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top.bench -j $(THREADS)
+bench-top: eco-sources
+	signoff run signoff/top_eco.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top_eco.bench -j $(THREADS)
 bench-tile:
 	signoff run signoff/tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tile.bench -j $(THREADS)
 
 # The bench's runs again under a wrapper that times the pivot loop, which
 # sign-off's bench may not do since the wrapper looks inside the design
 .PHONY: bench-pivot-loop
-bench-pivot-loop:
-	$(call bench_runs,pivot_loop)
+bench-pivot-loop: eco-sources
+	@DESIGN=designs/top_eco.json $(call bench_runs,pivot_loop)
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).
 RTL ?= rtl

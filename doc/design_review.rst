@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each fault they could show with a failing
 case is listed below with its fix and the test or run that covers it. A
-second reading of the plan added six more cases (S1 to S6). A row is
+second reading of the plan added six more cases (S1 to S6), and a reading
+of the interface after release 1.0 added E1, the first change made as an
+ECO on the released layout. A row is
 closed when its covering tests or runs have landed and pass, and partly
 closed when a later run (routing, sign-off) still has to cover it.
 
@@ -58,6 +60,9 @@ S5     A bus reset clears the shadow registers while  blocks    hresetn does not
        the core captures them                                   load only on an accepted start.                 reset_bus
 S6     A start that meets a core reset disappears     degrades  Such a start is dropped and sets                bus-side unit bench; bench run   closed
        without a status                                         start_ignored.                                  reset_core
+E1     Software writes a start and waits for irq,     degrades  Release 1.1: CTRL bit 3 enables irq on          bench run irq_errors;            open
+       but the start is refused or ignored, so                  STATUS.start_ignored or config_refused. ID      bus-side unit bench; ECO
+       STATUS.done never sets and irq never rises               version 2.                                      sign-off (r23)
 =====  =============================================  ========  ==============================================  ===============================  ======
 
 Notes on the status:

@@ -341,6 +341,15 @@ side sees the core in reset, is dropped and sets start_ignored. The shadow
 registers load only on an accepted start write, when both halves are idle,
 and hresetn does not reset them.
 
+The bus side raises irq for a finished update and, since release 1.1, for a
+start that was not run. irq is registered from the next state of STATUS and
+CTRL: it is 1 while STATUS.done and CTRL bit 2 are set, or while
+STATUS.start_ignored or STATUS.config_refused is set and CTRL bit 3 is set.
+ID reads version 2 from release 1.1 on. Release 1.0 had no CTRL bit 3, so
+software that waited for irq after a start waited for ever when the start
+was ignored or refused. The register map and the order of events at one
+address are in the interface description, section Registers.
+
 Pivot loop
 ----------
 

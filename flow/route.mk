@@ -8,7 +8,7 @@ CELL_GDS = $(foreach f,R L SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_22012
 HANDOFF = $(TILE)/handoff
 HANDOFF_VIEWS = $(HANDOFF)/rzfp_tile.lef $(foreach c,SS TT FF,$(HANDOFF)/rzfp_tile_$(c).lib)
 
-.PHONY: route-tile eco-tile gds-tile views handoff route-top eco-top gds-top routed-images signoff
+.PHONY: route-tile eco-tile gds-tile views handoff route-top eco-top gds-top routed-images signoff-1.0
 
 # $(call stream,LEVEL FOLDER,DESIGN,LEFS,BLOCK GDS)
 stream = $(PYTHON_EXE) scripts/stream_gds.py --def $(1)/final.def --top $(2) --tech $(KLAYOUT_TECH) \
@@ -134,7 +134,8 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 	$(PYTHON_EXE) scripts/routed_image.py --gds $(TILE)/final.gds --top rzfp_tile --out doc/tile_routed.png
 	$(PYTHON_EXE) scripts/routed_image.py --gds $(TOP)/final.gds --top rzfp_top --out doc/top_routed.png
 
-# Whole sign-off of both levels: every level rebuilt to GDS, ECOs included,
+# Whole sign-off of release 1.0's levels (make signoff-1.0): every level
+# rebuilt to GDS, ECOs included,
 # then the sign-off command at each level, one run at a time for memory, and
 # the project's own checks on the final databases. The tile goes first, since
 # the top takes it as a hardened block, and the top's tree is balanced to the
@@ -144,7 +145,7 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 #   figures with runs/signoff.csv. The command refuses --record beside
 #   --release, so the figures are recorded in a run of their own.
 SIGNOFF_FLAGS ?=
-signoff:
+signoff-1.0:
 	$(MAKE) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds $(TOP_HANDOFF)/views.done
 	@status=0; \
 	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

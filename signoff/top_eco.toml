@@ -23,4 +23,11 @@ gds = "$build/final.gds"
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 adds CTRL bit 3 and a new ID to the bus side as an ECO on release 1.0's routed top"
+# Removed: the gates of the old cones of u_ahb.irq and u_ahb.hrdata[3], [8]
+# and [9] that nothing else reads (build/top_eco/reports/eco_removed.txt).
+# Added to the tree: the new CTRL bit 3 register, on the clock net of
+# u_ahb.irq_enable.
+except = ["_41134_", "_41137_", "_41138_", "_41139_", "_41140_", "_41193_", "_41194_", "_41195_",
+          "_41196_", "_41199_", "_41201_", "_41202_", "_41208_", "_41209_", "_41210_", "_59516_",
+          "u_ahb.irq_error_enable$_DFF_P_"]
+reason = "release 1.1 adds CTRL bit 3 and ID version 2 to the bus side as an ECO on release 1.0's routed top; the removed gates are the dead part of the four changed cones, and the new register is the bit itself"

@@ -56,7 +56,8 @@
       "+test=config +seed=7",
       "+test=errors +seed=8",
       "+test=passes +seed=9",
-      "+test=stall +seed=10"
+      "+test=stall +seed=10",
+      "+test=irq_errors +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -145,9 +145,11 @@ STATUS.start_ignored or STATUS.config_refused is 1 and CTRL bit 3 is 1:
 
     irq = (done and CTRL[2]) or ((start_ignored or config_refused) and CTRL[3])
 
-irq is registered, so it follows a change of these bits, whether by a write,
-a W1C clear, a completion or a start decision, one hclk cycle after the data
-phase that makes it, and it is 0 during a bus reset. With CTRL bit 3 at 0,
+irq is registered from the same next state as STATUS and CTRL, so it changes
+at the same hclk edge as the bit that moves it: the edge that ends the data
+phase of a write, a W1C clear or a start decision, or the edge at which a
+completion or a start reply from the core sets its flag. It is 0 during a
+bus reset. With CTRL bit 3 at 0,
 every register but ID behaves as in version 1 of the interface (release 1.0),
 whose ID read 0x525A0110 and whose CTRL bit 3 read 0 and ignored writes.
 Software that waits for the interrupt after a start should set both enables,
@@ -158,12 +160,14 @@ A write takes effect at the end of its data phase, so a read in the next
 transfer returns the new value. A W1C write and a completion that set the
 same bit in the same cycle leave the bit set. The same holds for
 start_ignored and config_refused: a flag set in the cycle of a W1C write of
-that flag stays set, and irq stays 1 if CTRL bit 3 is 1. Of the causes of
-these flags, only a start dropped by a core reset (see Starting updates) can
-fall in the data phase of a STATUS write, since a refused or ignored start
-is decided in the data phase of its own CTRL write. A W1C write followed at
-once by a refused start leaves config_refused 0 for one cycle and then 1, and
-irq follows it. A CTRL write that sets start together with bit 3 uses the new
+that flag stays set, and irq stays 1 if CTRL bit 3 is 1. A refused start, and
+a start ignored because an earlier one is still crossing or the core is in
+reset, are decided in the data phase of their own CTRL write, so they never
+meet a STATUS write. A start that the core turns away (loader armed or full)
+or that a core reset drops while crossing is reported back through the
+crossing some cycles after its write, and that report can fall in the data
+phase of a STATUS write. A W1C write followed at once by a refused start
+leaves config_refused 0 for one cycle and then 1, and irq follows it. A CTRL write that sets start together with bit 3 uses the new
 bit 3 for the irq of that start's own decision, since both take effect at the
 end of the same data phase.
 

@@ -15,8 +15,9 @@ and signoff/pending is empty::
   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The command line took 89.5 minutes. The commit is tagged v1.0, and the
-commits after it change documents, run records and one comment in
+The command line took 89.5 minutes. Release 1.0 is named by its commit,
+4a64543, and the repository holds no tag for it. The commits after it up to
+release 1.1's work change documents, run records and one comment in
 flow/route.mk, none of which changes what a step runs. The RTL is that of commit
 6a6b474 (frozen). The integration notes
 (doc/integration.rst) say what each view is for and what the chip keeps.
@@ -25,7 +26,7 @@ Package
 -------
 
 ``make release`` writes ``build/release/``. Nothing in it is committed, since
-one rebuild of the tagged commit gives it again. A second build of both
+one rebuild of commit 4a64543 gives it again. A second build of both
 layouts from an empty build folder gave the same GDS byte for byte, at
 eight threads (sha256 below).
 

@@ -2,15 +2,17 @@
 # Gathers the hand-off package of both levels from the final databases and
 # their views into one folder, with a manifest, then reads it back.
 #
-#   BUILD=build OUT=build/release scripts/release.sh
+#   BUILD=build OUT=build/release SDC_DIR=build/release_sdc scripts/release.sh
 #
-# Run by 'make release' after 'make signoff'. A view, report or figure that
-# is missing stops it: the package is whole or not written. Nothing in the
+# Run by 'make release' after 'make signoff', and after the standalone SDC
+# and its check (scripts/release_sdc.sh). A view, report or figure that is
+# missing stops it: the package is whole or not written. Nothing in the
 # package is committed.
 set -euo pipefail
 
 BUILD=${BUILD:-build}
 OUT=${OUT:-$BUILD/release}
+SDC_DIR=${SDC_DIR:-$BUILD/release_sdc}
 PYTHON=${PYTHON:-python3}
 
 fail() { echo "release: $*" >&2; exit 1; }
@@ -39,10 +41,24 @@ for level in tile top; do
     cp "$src/handoff/${design}_$corner.lib" "$dst/"
     cp "$src/final_rc/parasitics/$corner.spef" "$dst/${design}_$corner.spef"
   done
+
+  # Standalone SDC, one file a mode and corner, written from this layout and
+  # timed against the project's
   for mode in func shift; do
-    need "constraints/${level}_$mode.sdc"
-    cp "constraints/${level}_$mode.sdc" "$dst/${design}_$mode.sdc"
+    for corner in SS TT FF; do
+      sdc=$SDC_DIR/$level/${design}_${mode}_$corner.sdc
+      [ -s "$sdc" ] || fail "missing or empty: $sdc (run make release-sdc-check first)"
+      for source in "$src/final.def" "constraints/${level}_$mode.sdc"; do
+        [ "$sdc" -nt "$source" ] || fail "$sdc is older than $source (run make release-sdc-check again)"
+      done
+      cp "$sdc" "$dst/"
+    done
   done
+  check=$SDC_DIR/$level/sdc_check.rpt
+  [ "$check" -nt "$SDC_DIR/$level/${design}_shift_FF.sdc" ] || fail "no $check newer than the SDC (run make release-sdc-check)"
+  grep -qx "sdc_check $level: PASS" "$check" || fail "$check does not pass"
+  cp "$check" "$dst/sdc_check.rpt"
+
   tclsh scripts/budget_table.tcl "$dst/$design.v" "$design" "constraints/${level}_func.sdc" \
     "constraints/${level}_shift.sdc" > "$dst/budgets.rst" || fail "budget table of $level"
   report=$BUILD/signoff/${level}_full/report.json
@@ -92,8 +108,12 @@ For each level, tile/ (rzfp_tile) and top/ (rzfp_top):
                            on typical-only SRAM views (estimates)
   DESIGN.v                 final netlist
   DESIGN_SS/TT/FF.spef     sign-off's extraction of the final layout
-  DESIGN_func/shift.sdc    constraints of both modes (they source the
-                           sign-off command's clock-arrival helper)
+  DESIGN_MODE_CORNER.sdc   constraints of each mode (func, shift) at each
+                           corner, with the clock arrivals of the port
+                           budgets written in; scripts/standalone_sdc.tcl
+                           writes them from the repository's constraints/
+  sdc_check.rpt            worst slacks under those files and under the
+                           repository's constraints at every mode and corner
   budgets.rst              every port's budget, written from the SDC
                            by scripts/budget_table.tcl
   signoff_report.json      the whole sign-off run of the level

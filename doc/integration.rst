@@ -11,8 +11,12 @@ for each frequency segment.
 
 Everything that the chip takes comes in one package, which ``make release``
 gathers under ``build/release/`` after ``make signoff`` has rebuilt both
-levels. The figures below come from the release 1.0 run (runs/r22-release.rst)
-unless a row names another run. Figures that rest on the SRAMs' typical-only
+levels. Release 1.1 changes only the top's bus side, by an ECO on release
+1.0's routed top (CTRL bit 3 and ID version 2, see the interface
+description, section Registers), and keeps the tile byte for byte. The
+figures below come from the release 1.0 run (runs/r22-release.rst) unless a
+row names another run, and the release 1.1 run repeats them within the
+tolerances its record gives. Figures that rest on the SRAMs' typical-only
 views are marked as estimates.
 
 Views
@@ -38,7 +42,9 @@ DESIGN.v                    final netlist; the top's instantiates the       all
                             eight tiles by their cell name
 DESIGN_SS.spef, _TT, _FF    sign-off's extraction of the final layout, for  one file a corner
                             flat timing with the netlists
-DESIGN_func.sdc, _shift     constraints of the two modes                    func, shift
+DESIGN_MODE_CORNER.sdc      constraints of each mode (func, shift) at each  one file a mode
+                            corner (SS, TT, FF), standing alone             and corner
+sdc_check.rpt               both SDCs timed against each other              every corner
 budgets.rst                 every port's budget, written from the SDC       func, shift
 signoff_report.json         the level's whole sign-off run, with the        every corner
                             release bars
@@ -62,11 +68,22 @@ views, the tiles' power and every supply current and drop below are
 estimates. The SRAM macros are empty cells in the GDS, since the kit gives
 them as abstracts. The chip merges their layouts.
 
-The SDC files set each port's budget against the mean clock arrival at the
-level's port registers, through ``at_mean_arrival`` from the sign-off
-command's clock-arrival helper, which they source. A chip flow without that
-helper replaces the call with ``-clock clk`` and adds the mean arrival below
-as the clock's latency at the block.
+The project's SDC files set each port's budget against the mean clock
+arrival at the level's port registers, through ``at_mean_arrival`` from the
+sign-off command's clock-arrival helper, which they source. From release 1.1
+the package's SDC files stand alone. A generator
+(``scripts/standalone_sdc.tcl``) reads each final layout with sign-off's
+extraction at one corner, asks the helper which register's clock pin sits
+at the mean arrival, and writes that pin into the file as the
+``-reference_pin`` of every port delay, so each mode has one file a corner.
+``sdc_check.rpt`` times each level, mode and corner twice, with the
+project's SDC and the helper and with the standalone SDC alone, and the
+worst setup and hold slack of all paths, of paths from inputs and of paths
+to outputs agree within 0.1 ps (on release 1.0's layouts every difference
+was 0.000 ps). In the shift mode the register is picked with the kit's
+Liberty, which times the clock gates' arcs a little differently from the
+sign-off command's own copies, so it may differ from the one that sign-off
+takes. The read-back fails any SDC that still sources the helper.
 
 Ports
 -----

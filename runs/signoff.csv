@@ -35,3 +35,22 @@ top,synth_cells,36496
 top,timed_endpoints,68524
 top,update_lane_cycles,558304
 top,wire_length_um,802738
+top-eco,bench_ch_ready_low_cycles,33878
+top-eco,bench_cycles,34888
+top-eco,bench_lanes,16
+top-eco,bench_passes,2
+top-eco,bench_update_cycles,34894
+top-eco,cell_area_um2,9584.57
+top-eco,core_area_um2,180816
+top-eco,die_area_um2,182957
+top-eco,excepted_endpoints,784
+top-eco,exceptions,16
+top-eco,hold_slack_ns,0.007051
+top-eco,max_delays_ns,10.909
+top-eco,period_ns,0.909
+top-eco,power_mw,548.703
+top-eco,setup_slack_ns,0.042193
+top-eco,synth_cells,37939
+top-eco,timed_endpoints,68528
+top-eco,update_lane_cycles,558304
+top-eco,wire_length_um,804503

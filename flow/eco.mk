@@ -179,3 +179,8 @@ signoff:
 	$(MAKE) check-routed-eco || status=1; \
 	$(MAKE) equivalence-final-tile equivalence-final-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; fi; exit $$status
+
+# Picture of release 1.1's routed top from its GDS, kept in doc/
+.PHONY: routed-image-top-eco
+routed-image-top-eco: $(TOP_ECO)/final.gds
+	$(PYTHON_EXE) scripts/routed_image.py --gds $(TOP_ECO)/final.gds --top rzfp_top --out doc/top_routed.png

@@ -60,9 +60,9 @@ S5     A bus reset clears the shadow registers while  blocks    hresetn does not
        the core captures them                                   load only on an accepted start.                 reset_bus
 S6     A start that meets a core reset disappears     degrades  Such a start is dropped and sets                bus-side unit bench; bench run   closed
        without a status                                         start_ignored.                                  reset_core
-E1     Software writes a start and waits for irq,     degrades  Release 1.1: CTRL bit 3 enables irq on          bench run irq_errors;            open
+E1     Software writes a start and waits for irq,     degrades  Release 1.1: CTRL bit 3 enables irq on          bench run irq_errors;            closed
        but the start is refused or ignored, so                  STATUS.start_ignored or config_refused. ID      bus-side unit bench; ECO
-       STATUS.done never sets and irq never rises               version 2.                                      sign-off (r23)
+       STATUS.done never sets and irq never rises               version 2.                                      sign-off (r23, r24)
 =====  =============================================  ========  ==============================================  ===============================  ======
 
 Notes on the status:
@@ -83,3 +83,7 @@ Notes on the status:
   against 650 ps, and a tile pin to its flops 228.8 to 250.8 ps, both at SS.
 * R11: the pivot path is timed with the rest of the top in sign-off's slack
   check on extracted wires (run r16).
+* E1: the bench run irq_errors checks both flags with and without CTRL bit
+  3, the W1C rules, bit 3's read-back and reset, ID version 2 and a start
+  written with bit 3. The same-cycle meeting of a W1C and a start reply
+  through the crossing is reached only by the bus-side unit bench.

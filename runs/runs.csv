@@ -39,3 +39,5 @@ r22-tile-release,2026-12-22,tile,sign-off with release bars (make signoff; clean
 r22-top-release,2026-12-22,top,sign-off with release bars (make signoff; clean checkout),42.2 (SS),0.0,7.05 (FF),0,0,51219,9572.9
 r23-top-eco,2026-12-22,top,functional ECO on release 1.0's final top (the flow's extraction),27.7 (SS),0.0,7.1 (FF),0,0,51378,9584.6
 r23-top-eco-record,2026-12-22,top,sign-off record of the ECO (routed),42.2 (SS),0.0,7.05 (FF),0,0,51378,9584.6
+r24-tile-release,2026-12-22,tile,sign-off with release bars (release 1.1; make signoff; clean checkout),27.8 (SS),0.0,7.85 (FF),0,0,39057,5765.0
+r24-top-release,2026-12-22,top,sign-off of the ECO with release bars (release 1.1; make signoff; clean checkout),42.2 (SS),0.0,7.05 (FF),0,0,51378,9584.6

@@ -8,7 +8,10 @@ refused, and had to poll STATUS after every start. CTRL bit 3 now enables
 irq on STATUS.start_ignored and STATUS.config_refused, and ID reads version
 2 (0x525A0210 at two lanes). With bit 3 at 0, irq and every register but ID
 behave exactly as in release 1.0. The interface description, section
-Registers, gives the rule and the order of events at one address.
+Registers, gives the rule and the order of events at one address, and the
+specification's section on the start and status crossing and the review
+table (case E1) give the change. The reference model holds no registers, so
+it is unchanged.
 
 The change was made as a signed-off block changes: as a scripted ECO on
 release 1.0's routed top, with the rest of the layout held to it by the

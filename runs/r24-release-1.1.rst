@@ -196,6 +196,26 @@ their damaged inputs, each for its reason::
   FAIL top/rzfp_top.gds: sha256 differs from the manifest's
   FAIL tile/rzfp_tile_func_SS.sdc: sources /opt/signoff/sdc.tcl (line 38)
 
+CI
+--
+
+A clean clone of commit 054de68 ran ``.ci/run`` with an empty home folder
+and the split of r21 (6 threads for the top's function checks, 3 for the
+tile's, two flow stages at a time with 3 threads each) and passed in 25
+minutes (``real 24m35s``). The release run's package step ran beside it
+for its first six minutes::
+
+  ci: function-tile passed after 9 minutes
+  ci: flow passed after 19 minutes
+  ci: function-top passed after 25 minutes
+  ci: every stage passed
+
+The flow part now ends with the ECO on the top that it built with three
+threads, its routed gate and the equivalence of its final netlist with the
+changed RTL. An earlier clean clone of commit a6f77ae, with fewer threads
+for each part (3, 2 and one flow stage with 3) beside r23's record run,
+passed in 35 minutes.
+
 Not run: a gate-level simulation with back-annotated delays, a chip-level
 read of the package, and a drop analysis with the SRAMs' own power views.
 The sign-off command's DRC deck ran on a sample of the windows (36 of 180 at the tile, 378 of 1890 at the top),

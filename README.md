@@ -11,60 +11,71 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 
 ![Routed top level: eight tiles around the spine, the monitor keep-out in black](doc/top_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4a64543, tagged v1.0. A clean checkout of it was
-rebuilt with an empty build folder by one command line, which builds both
-levels to GDS, runs the sign-off command's whole run at both levels with its
-release bars and the project's own checks, gathers the hand-off package and
-reads it back (runs/r22-release.rst):
+| release | commit | run record | release note |
+|---|---|---|---|
+| 1.0 | 4a64543 | runs/r22-release.rst | doc/release-1.0.rst |
+| 1.1 | 054de68 | runs/r24-release-1.1.rst | doc/release-1.1.rst |
 
-    make signoff THREADS=8 SIGNOFF_FLAGS=--release; make release; make release-check-fails
+Each release is named by its commit, and the repository holds no tags.
+Release 1.1 adds CTRL bit 3, which raises irq while a start is ignored or
+refused, and ID version 2, as a functional ECO on release 1.0's routed top
+(runs/r23-eco.rst). The tile is release 1.0's, byte for byte. A clean
+checkout of commit 054de68 was rebuilt with an empty build folder by one
+command line, which builds release 1.0's layouts (checked against their
+sha256 sums), the ECO, sign-off at both levels with the release bars and the
+project's own checks, and then gathers the package and reads it back
+(runs/r24-release-1.1.rst):
 
-Both levels give **SIGNOFF PASS** with the release bars, and
-signoff/pending is empty. The package in build/release/ holds, for each
-level, the GDS, the LEF abstract, Liberty views at SS, TT and FF, the final
-netlist, sign-off's SPEF, the SDC of both modes and a table of every port's
-budget, and for the top also the H-tree script with the command that
-rebuilds the tree, the flat timing summary and the bump plan, with a
-manifest of sha256 sums and the commit. The chip team starts with the
-integration notes (doc/integration.rst), and the release note
-(doc/release-1.0.rst) lists the package, the weaknesses that stand and what
-was not run. The tools and the step each one runs are in tools/README.rst.
-Commits after the tag change documents, run records and one comment in
-flow/route.mk, none of which changes what a step runs.
+    make signoff THREADS=8 SIGNOFF_FLAGS=--release; make release THREADS=8; make release-check-fails THREADS=8
+
+Both levels give **SIGNOFF PASS** with the release bars, the ECO's [frozen]
+and equivalence checks included, and signoff/pending is empty. The package
+in build/release/ holds, for each level, the GDS, the LEF abstract, Liberty
+views at SS, TT and FF, the final netlist, sign-off's SPEF, an SDC of each
+mode and corner that stands alone with its timing check against the
+project's, and a table of every port's budget, and for the top also the
+H-tree script with the command that rebuilds the tree, the flat timing
+summary and the bump plan, with a manifest of sha256 sums and the commit.
+The chip team starts with the integration notes (doc/integration.rst), and
+the release notes list the package, the weaknesses that stand and what was
+not run. The tools and the step each one runs are in tools/README.rst.
 
 ## Targets and results
 
-Every figure comes from the release run, r22-release, on the layouts of
-commit 4a64543, unless the last column names another run. The RTL is that
-of commit 6a6b474 at both levels. Figures that rest on the SRAMs or on the
+Every figure comes from the release run, r24-release-1.1, on the layouts of
+commit 054de68, unless the last column names another run. The tile's RTL is
+that of commit 6a6b474, and the top's is the same with
+eco/01-start-error-irq.patch. Figures that rest on the SRAMs or on the
 tiles' power use their typical-only views and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | r22-release, workload run |
+| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | r24-release-1.1, workload run |
 | CYCLES of every update against the model | exact | 46 of 46 updates read over the bus, every update by the bench's own count | r20, r21 |
 | pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot of every run (529 pivots) | r20 |
-| bit-exact precoder on every bench case | every word | 10 of 10 runs pass at both levels, 20 of 20 gate-level runs each | r22-release |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r22-release |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r22-release |
-| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r22-release |
-| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r22-release |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | r22-release |
-| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | r22-release |
-| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | r22-release |
-| ring-link hold at FF, worst link, flat | at least 0 | +100.6 ps (tile 1 to 2) | r22-release |
+| bit-exact precoder on every bench case | every word | top 11 of 11 runs, tile 10 of 10; gate level 22 of 22 and 20 of 20 | r24-release-1.1 |
+| start-error interrupt (release 1.1) | as the interface description | run irq_errors and the bus-side unit bench pass | r23, r24-release-1.1 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r24-release-1.1 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r24-release-1.1 |
+| ECO on release 1.0's top | [frozen]: ports, pins, outline, placement and tree kept | 175 cells added, 16 removed, none moved or resized; tile GDS equal to 1.0's | r23, r24-release-1.1 |
+| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r24-release-1.1 |
+| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r24-release-1.1 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | r24-release-1.1 |
+| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | r24-release-1.1 |
+| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | r24-release-1.1 |
+| ring-link hold at FF, worst link, flat | at least 0 | +100.7 ps (tile 1 to 2) | r24-release-1.1 |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | constraints/ |
-| root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | r22-release |
-| tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | r22-release |
-| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | r22-release |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r22-release |
-| SLVT share of cells | at most 35% | 10.4% tile, 11.2% top | r22-release |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | r22-release |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r22-release |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | r22-release |
-| CI from a clean clone | 30 minutes | 21 minutes | r22-release |
+| root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | r24-release-1.1 |
+| tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | r24-release-1.1 |
+| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | r24-release-1.1 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r24-release-1.1 |
+| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | r24-release-1.1 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | r24-release-1.1 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r24-release-1.1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | r24-release-1.1 |
+| CI from a clean clone | 30 minutes | 25 minutes | r24-release-1.1 |
 
 ## RTL freeze
 
@@ -73,6 +84,18 @@ The RTL is frozen at commit 6a6b474. The tile outline is fixed at 146 x
 over its core, and the die at 624 x 293.2 um from the tiles, the 10 um
 channels and the 56 um spine (the plan, section Floorplan). A later change to
 the RTL needs a reason from a report, a review or a failing test.
+
+Release 1.1 changes the RTL in one place, the bus side's ahb_regs, as the
+patch eco/01-start-error-irq.patch on a copy of the frozen sources. The
+reason is a reading of the interface (review case E1): STATUS.start_ignored
+and STATUS.config_refused were set without STATUS.done, and irq followed
+STATUS.done alone, so software that waited for the interrupt after a start
+waited for ever when the start was ignored or refused. CTRL bit 3 now
+raises irq while either flag is set, and ID reads version 2 (0x525A0210).
+With bit 3 at 0 every other register behaves as in release 1.0. No other
+RTL line changes, and rtl/ itself stays release 1.0's, so that make still
+builds the released layouts, which are the ECO's start. The bench's change
+is eco/02-start-error-irq-bench.patch.
 
 ## What is closed and what is open
 
@@ -87,15 +110,15 @@ own checks (unknown outputs, scan shift, flat timing on the flow's and on
 sign-off's parasitics, clock figures, cell shares, the floorplan check and
 the routed gate), the hand-off package with its read-back, and CI in three
 parts side by side through detailed routing with equivalence of the final
-netlists.
+netlists. For release 1.1 also: the start-error interrupt in the interface,
+the specification and the review table (E1), its bench cases, the
+functional ECO on release 1.0's routed top with its [frozen] section, the
+package's standalone SDC with its timing check, the worst paths in the run
+record, and release 1.1 from one clean rebuild.
 
-The tap spread is met by the H-tree script alone. Of three recorded
-attempts (r19, r21), the third, a corridor in the spine's centre channel
-where the global router's M6 capacity is cut along the tree's second levels,
-is in the flow since r22. It gives 11.2 ps at SS and 9.0 ps at FF with no
-balancing buffer, and the ECO's tap balance is gone. The top's hold round
-now pads to 7 ps on sign-off's own extraction, so the margin it aims at is
-the one that sign-off reads.
+The tap spread is met by the H-tree script alone, since the corridor of
+r22. The ECO left the tree as it was, but for the new register on a leaf
+net of the bus side.
 
 Nothing is pending. These weaknesses stand with the pass:
 
@@ -107,17 +130,26 @@ Nothing is pending. These weaknesses stand with the pass:
 - Hold margins are thin by design. The tile's hold repair keeps a 5 ps
   margin and the top's ECO pads every end to 7 ps, and sign-off reads
   +7.85 ps and +7.05 ps at FF.
-- Of the 13 surviving mutants (7 at the tile, 6 at the top), 12 are judged
+- Of the 14 surviving mutants (7 at the tile, 7 at the top), 13 are judged
   unreachable by reasoning, with hand-made copies of them simulated but not
-  proved (r17). The top's survivor 100 is undecided, since the mutant as
+  proved (r17, and r23 for the top's survivor 3, new to its draw with
+  release 1.1). The top's survivor 100 is undecided, since the mutant as
   described is caught by every run. The top's configuration doubles every
   tool's time-out, because in r17 a survivor that decided the mutant bar
-  took the prover about 80 s.
+  took the prover about 80 s. The top's mutant figure is 86.7%, one mutant
+  above the bar.
+- The top bench cannot time a W1C of STATUS.start_ignored into the cycle of
+  a start reply through the crossing, so a mutant in which the W1C wins
+  passes it. The bus-side unit bench catches that mutant (r23).
+- The ECO copies each changed cone whole, so about 160 cells of logic that
+  the routed top already held stand twice.
 - The plan's cycle rules hold for two lanes only, and the cycle at which a
   tile's first beat reaches the unloader in POWER and EVAL was fitted on
   208 matrix shapes rather than traced through the tile's RTL (r20).
-- The SDC files source the sign-off command's clock-arrival helper, which a
-  chip flow must replace (doc/integration.rst, section Views).
+- The project's SDC files source the sign-off command's clock-arrival
+  helper. The package's stand alone, but their shift-mode reference
+  register is picked with the kit's Liberty and may differ from the one
+  that sign-off takes (doc/integration.rst, section Views).
 - No gate-level simulation with back-annotated delays was run, and the
   package was not read by a chip-level flow.
 
@@ -130,21 +162,30 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make cts-tile cts-top` | the clock trees |
 | `make gds-tile gds-top` | routing, ECO and GDS of both levels |
 | `make handoff handoff-top` | the hand-off views of the tile and the top: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make routed-images` | the pictures of both routed levels in doc/ |
+| `make routed-images` | the pictures of both routed levels of release 1.0 in doc/; `make routed-image-top-eco` draws release 1.1's top |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
-| `make signoff` | every level rebuilt to GDS, ECOs included, then the sign-off command at both levels and the project's own checks on the final databases, the flat timing summary on sign-off's parasitics included (90 minutes with eight threads from a clean checkout in r22-release); `SIGNOFF_FLAGS=--release` adds the command's release bars |
-| `make release` | the hand-off package of both levels in build/release/, from the final databases, with MANIFEST.sha256, then its read-back |
-| `make release-check` | the read-back alone (`scripts/check_release.py`): every LEF and Liberty pin against the netlist's ports, and the manifest against the files |
-| `make release-check-fails` | the read-back on two damaged copies of the package, a pin cut from the tile's LEF and a byte added to the top's GDS, each of which must fail |
-| `make flat-timing-signoff` | the hand-off's flat timing summary, build/checks/flat_signoff/summary.rpt, on sign-off's extraction of both final layouts |
-| `make bench-pivot-loop` | the bench's ten runs under the wrapper that times the pivot loop |
+| `make signoff` | release 1.1's whole sign-off: the tile and release 1.0's top rebuilt to GDS and checked against 1.0's sha256 sums, the ECO on the top, then the sign-off command on the tile and on the ECO's top and the project's own checks on both final levels, the flat timing summary on sign-off's parasitics included; `SIGNOFF_FLAGS=--release` adds the command's release bars |
+| `make signoff-1.0` | release 1.0's whole sign-off, as it ran in r22-release |
+| `make eco-sources` | the patched copy of the sources in build/eco_src (eco/*.patch on rtl, tb, tools, model and tests) |
+| `make synth-top-eco` | synthesis of the changed top into build/top_eco |
+| `make patch-top-eco` | the changed cones (proved by the equivalence checker) and the patch of release 1.0's routed top |
+| `make eco-top-eco gds-top-eco handoff-top-eco` | the ECO's timing round on sign-off's extraction of the patch, its GDS and its hand-off views |
+| `make eco-start-check` | both levels' GDS against release 1.0's sha256 sums (eco/start.sha256) |
+| `make checks-eco check-routed-eco clock-figures-eco flat-timing-signoff-eco equivalence-final-eco` | the project's own checks, the routed gate, the clock figures, the flat timing summary and the final netlist's equivalence on release 1.1's levels (build/eco_view) |
+| `make release` | the hand-off package of release 1.1 in build/release/, from the final databases, with MANIFEST.sha256, after the standalone SDC's timing check, then its read-back |
+| `make release-sdc-check` | the package's standalone SDC of each level, mode and corner, timed against the project's SDC in sessions without the helper (build/release_sdc/LEVEL/sdc_check.rpt) |
+| `make release-check` | the read-back alone (`scripts/check_release.py`): every LEF and Liberty pin against the netlist's ports, every SDC standing alone, and the manifest against the files |
+| `make release-check-fails` | the SDC check on a standalone SDC without its reference pin, and the read-back on three damaged copies of the package (a pin cut from the tile's LEF, a byte added to the top's GDS, the helper put back into an SDC), each of which must fail |
+| `make flat-timing-signoff` | release 1.0's flat timing summary, build/checks/flat_signoff/summary.rpt, on sign-off's extraction of both final layouts |
+| `make bench-pivot-loop` | the bench's eleven runs of release 1.1 under the wrapper that times the pivot loop |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
 
-CI runs the model and unit benches, the bench's runs under the pivot-loop
-wrapper, and the sign-off command's lock, design, bench, mutants and
-coverage checks at both levels. It then builds
+CI runs the model and unit benches (the bus side's on release 1.1's
+patched sources too), the bench's runs under the pivot-loop wrapper, and
+the sign-off command's lock, design, bench, mutants and coverage checks at
+both levels, the top's on release 1.1's sources. It then builds
 both levels through placement, with early sign-off and the floorplan check
 on the placed DEF, and on through the clock trees, routing, the ECO and the
 tile's hand-off views, on which the top is routed. The gate
@@ -161,7 +202,13 @@ netlists are proved equal to the RTL, with scan_en held at 0 and the scan
 outputs left out, because the chains are stitched in layout. The floorplan
 check and the gate also run in CI on inputs broken on purpose and must fail
 there (`check-floorplan-fails`, `check-routed-fails`), and the gate must
-name every fault planted in its input.
+name every fault planted in its input. Last, CI builds release 1.1's ECO on
+the routed top it has just built (the changed cones, the patch, sign-off's
+extraction of it and the timing round), runs the gate on the ECO's top and
+proves its final netlist equal to the changed RTL, so that a change that
+breaks the start or the ECO fails there. The start's GDS is compared with
+release 1.0's sha256 sums only by `make signoff`, because the sums were
+taken from builds with eight threads and CI builds with three.
 
 CI runs in three parts side by side, which write no common files: the model
 and unit benches with the top's function checks (`make ci-function-top`),
@@ -176,15 +223,19 @@ top's function checks, 3 for the tile's and two flow stages at a time with
 3 threads each (FUNCTION_TOP_THREADS, FUNCTION_TILE_THREADS, FLOW_JOBS and
 FLOW_THREADS set them).
 
-A clean clone of commit 4a64543 passed `.ci/run` in 21 minutes with that
-split, on a machine with nothing else running (r22-release):
+A clean clone of commit 054de68 (release 1.1) passed `.ci/run` in 25
+minutes with that split and an empty home folder (`real 24m35s`), with the
+package step of the release run still going for its first six minutes
+(r24-release-1.1):
 
 | part | threads | minutes |
 |---|---|---|
-| model and unit benches, the pivot-loop bench, the top's function checks | 6 | 21 |
-| the tile's function checks | 3 | 10 |
-| flow, two stages at a time | 2 x 3 | 15 |
+| model and unit benches, the pivot-loop bench, the top's function checks | 6 | 25 |
+| the tile's function checks | 3 | 9 |
+| flow, two stages at a time, with release 1.1's ECO | 2 x 3 | 19 |
 
+A clean clone of commit 4a64543 (release 1.0) took 21 minutes on an idle
+machine, with 10 minutes for the tile's part and 15 for the flow.
 With four threads and the parts one after another, CI on commit 12006db
 took 57 minutes.
 
@@ -202,6 +253,6 @@ build/ holds every result and can be a link to a folder elsewhere.
 - doc/tile.rst: the tile's design
 - doc/integration.rst: the integration notes, what the chip team needs
   from each view and what the chip must keep
-- doc/release-1.0.rst: the release note of release 1.0
+- doc/release-1.0.rst, doc/release-1.1.rst: the release notes
 - runs/: the run table and a record of each run that decided something
 - model/report.txt: FP32 accuracy and normalization pass counts

@@ -5,13 +5,16 @@
 #
 # With no plusargs every run of the bench entry in designs/top.json is made.
 # PIVOT_LOOP=1 makes the same runs with tb/pivot_loop_tb.sv as the top.
+# BENCH_OUT moves the build and logs out of BUILD/bench, and FIRST_ERRORS=N
+# prints the first N error lines of the bench from each failed run's log.
 set -u
 cd "$(dirname "$0")/.."
 
 simulators=${1:-both}
 [ $# -gt 0 ] && shift
 design=${DESIGN:-designs/top.json}
-build=${BUILD:-build}/bench
+build=${BENCH_OUT:-${BUILD:-build}/bench}
+first_errors=${FIRST_ERRORS:-0}
 threads=${THREADS:-4}
 period=0.909
 top=rzfp_tb
@@ -61,6 +64,7 @@ total_seconds=0
 run_one() {
   local simulator=$1 arguments=$2
   local name log start end seconds status
+  local failed_before=$failed
   name=$(echo "$arguments" | sed 's/^+//; s/ +/,/g')
   log=$build/logs/$name.$simulator.log
   start=$(date +%s.%N)
@@ -89,6 +93,9 @@ run_one() {
     printf "FAIL %-10s %-28s %7.2f s  %s\n" "$simulator" "$name" "$seconds" "$(grep -v '^- ' "$log" | tail -1)"
   fi
   grep '^FIGURE' "$log" | sed 's/^/     /'
+  if [ "$first_errors" -gt 0 ] && [ $failed -gt $failed_before ]; then
+    grep -m "$first_errors" '^ERROR' "$log" | sed 's/^/     /'
+  fi
 }
 
 if [ "$simulators" = verilator ] || [ "$simulators" = both ]; then

@@ -126,8 +126,15 @@ What was not run
 ----------------
 
 - No gate-level simulation with back-annotated delays (SDF).
-- LVS traces the GDS's metal and vias to the cells' pins, since ASAP7 has
-  no LVS deck, and the tile is traced to its pins at the top.
+- No device-level LVS was run. The ASAP7 kit as installed on the build
+  machine contains no LVS deck. Its install notes list LVS rules for a
+  commercial tool, which are not installed, and neither the kit nor the
+  flow's platform has a Netgen or KLayout LVS setup. The sign-off command's
+  LVS check instead holds the GDS to the database's cells, wires and vias,
+  traces the metal and vias to every cell pin and port, supplies included,
+  for opens, shorts and port labels, and checks that each n-well reaches a
+  tap. No device is extracted, the SRAMs are taken as their LEF pins, and
+  the tile is traced to its pins at the top.
 - No drop analysis with the SRAMs' own power views, which the kit lacks.
 - The sign-off command's DRC deck ran on a sample of each level's windows.
 - The top's RTL check is not a full proof: 43 of its 49,917 compare points

@@ -2,8 +2,13 @@
 
 set period 909
 
+# The 1.25 GHz grade runs every step with CORE_PERIOD = 800
+if {[info exists ::env(CORE_PERIOD)]} {
+  set period $::env(CORE_PERIOD)
+}
+
 # Port budgets are shares of the functional cycle in every mode
-set cycle 909
+set cycle $period
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]

@@ -5,6 +5,11 @@ set period 10000
 # Port budgets are shares of the functional cycle in every mode
 set cycle 909
 
+# The 1.25 GHz grade runs every step with CORE_PERIOD = 800
+if {[info exists ::env(CORE_PERIOD)]} {
+  set cycle $::env(CORE_PERIOD)
+}
+
 # Core clock at the shift rate
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

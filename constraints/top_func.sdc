@@ -1,9 +1,16 @@
 # rzfp_top, functional mode (times in ps, loads in fF)
 
 set period 909
+
+# The 1.25 GHz grade runs every step with CORE_PERIOD = 800
+if {[info exists ::env(CORE_PERIOD)]} {
+  set period $::env(CORE_PERIOD)
+}
 set bus_period 2500
 
-# Scan port budgets are shares of the functional cycles in every mode
+# Scan port budgets are shares of the functional cycles in every mode. They
+# stay those of 909 ps at the 1.25 GHz grade, because the tester does not
+# follow the core clock.
 set cycle 909
 set bus_cycle 2500
 

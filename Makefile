@@ -24,11 +24,11 @@ ci: ci-function-top ci-function-tile ci-flow
 
 # Parts of CI that share no outputs, so .ci/run starts them side by side
 .PHONY: ci-function-top ci-function-tile ci-flow
-ci-function-top: test-model test-units test-units-eco bench-top bench-pivot-loop
+ci-function-top: test-model test-units test-units-eco test-units-g125 bench-top bench-pivot-loop
 ci-function-tile: bench-tile
 ci-flow: synth-tile place-tile synth-top place-top early equivalence check-floorplan check-floorplan-fails \
   eco-tile handoff eco-top check-routed check-routed-fails equivalence-final \
-  eco-top-eco check-routed-eco equivalence-final-eco
+  eco-top-eco check-routed-eco equivalence-final-eco early-g125 lef-check-g125-fails
 
 # Reference model and FP32 primitives
 test-model:
@@ -65,8 +65,8 @@ bench-pivot-loop: eco-sources
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).
 RTL ?= rtl
-PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv $(RTL)/*/*_pkg.sv))
-TILE_UNITS = $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv $(RTL)/fp/*.sv $(RTL)/tile/*.sv))
+PACKAGES = $(sort $(wildcard $(RTL)/*/*_pkg.sv))
+TILE_UNITS = $(filter-out %_pkg.sv,$(wildcard $(RTL)/common/*.sv $(RTL)/fp/*.sv $(RTL)/tile/*.sv))
 TOP_UNITS = $(filter-out %_pkg.sv,$(wildcard $(RTL)/top/*.sv))
 TILE_RTL = $(PACKAGES) $(TILE_UNITS)
 TOP_RTL = $(PACKAGES) $(TILE_UNITS) $(TOP_UNITS)
@@ -93,8 +93,10 @@ endef
 TILE = $(BUILD)/tile
 TOP = $(BUILD)/top
 FLOW_COMMON = flow/common/setup.tcl flow/common/scan.tcl flow/common/report.tcl
-TILE_FLOW = $(FLOW_COMMON) flow/tile/setup.tcl constraints/tile_func.sdc
-TOP_FLOW = $(FLOW_COMMON) flow/top/setup.tcl constraints/top_func.sdc
+# A speed grade's settings and pin plans (GRADE, flow/g125.mk)
+GRADE_FLOW = $(if $(GRADE),$(wildcard flow/$(GRADE)/*) flow/common/pins.tcl)
+TILE_FLOW = $(FLOW_COMMON) flow/tile/setup.tcl constraints/tile_func.sdc $(GRADE_FLOW)
+TOP_FLOW = $(FLOW_COMMON) flow/top/setup.tcl constraints/top_func.sdc $(GRADE_FLOW)
 TILE_VIEWS = $(TILE)/views/rzfp_tile.lef $(TILE)/views/rzfp_tile_SS.lib $(TILE)/views/rzfp_tile_TT.lib \
   $(TILE)/views/rzfp_tile_FF.lib
 
@@ -158,11 +160,15 @@ $(TOP)/place.odb: $(TOP)/place.hash
 -include flow/checks.mk
 -include flow/release.mk
 -include flow/eco.mk
+-include flow/g125.mk
+-include flow/mutants.mk
 
 # Early sign-off of constraints and taps on the placed levels
+TILE_CONFIG ?= signoff/tile.toml
+TOP_CONFIG ?= signoff/top.toml
 early: $(TILE)/place.odb $(TOP)/place.odb
-	signoff run signoff/tile.toml --early $(TILE)/place.def --out $(BUILD)/signoff/tile.early -j $(THREADS)
-	signoff run signoff/top.toml --early $(TOP)/place.def --out $(BUILD)/signoff/top.early -j $(THREADS) \
+	signoff run $(TILE_CONFIG) --early $(TILE)/place.def --out $(BUILD)/signoff/tile.early -j $(THREADS)
+	signoff run $(TOP_CONFIG) --early $(TOP)/place.def --out $(BUILD)/signoff/top.early -j $(THREADS) \
 	  -D tile_views=$(TILE)/views
 
 # Equivalence with the RTL of each synthesized netlist, and of each final

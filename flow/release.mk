@@ -7,12 +7,13 @@ RELEASE = $(BUILD)/release
 RELEASE_SDC = $(BUILD)/release_sdc
 # Release 1.1's levels: the released tile and the ECO's top (flow/eco.mk)
 PACKAGE_BUILD = $(BUILD)/eco_view
+PACKAGE_LINKS = $(PACKAGE_BUILD)/.links
 .PHONY: release release-sdc release-sdc-check release-sdc-check-fails release-check release-check-fails
 
 # The package's SDC carries the clock arrivals that the sign-off command's
 # helper gives on the final layout, so that a chip flow can read it without
 # the helper. The check times both SDCs of every level, mode and corner.
-release-sdc: $(PACKAGE_BUILD)/.links
+release-sdc: $(PACKAGE_LINKS)
 	@BUILD=$(PACKAGE_BUILD) SDC_DIR=$(RELEASE_SDC) JOBS=$(THREADS) scripts/release_sdc.sh generate
 
 release-sdc-check: release-sdc

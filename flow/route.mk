@@ -76,7 +76,7 @@ TOP_RC = $(TOP)/route_rc/parasitics/FF.spef
 $(eval $(call hashed,$(TOP)/route_rc.hash,$(TOP)/route.odb,))
 $(TOP_RC): $(TOP)/route_rc.hash
 	@echo "sign-off parasitics: top"
-	@signoff run signoff/top.toml --only parasitics $(TOP_SIGNOFF_VARS) -D stage=route --out $(TOP)/route_rc -j $(THREADS) \
+	@signoff run $(TOP_CONFIG) --only parasitics $(TOP_SIGNOFF_VARS) -D stage=route --out $(TOP)/route_rc -j $(THREADS) \
 	  > $(TOP)/route_rc.log 2>&1 || { tail -20 $(TOP)/route_rc.log; exit 1; }
 	@test -s $@
 
@@ -95,13 +95,13 @@ TOP_FINAL_RC = $(TOP)/final_rc/parasitics/FF.spef
 $(eval $(call hashed,$(TILE)/final_rc.hash,$(TILE)/final.odb,))
 $(TILE_FINAL_RC): $(TILE)/final_rc.hash
 	@echo "sign-off parasitics: final tile"
-	@signoff run signoff/tile.toml --only parasitics $(TILE_SIGNOFF_VARS) --out $(TILE)/final_rc -j $(THREADS) \
+	@signoff run $(TILE_CONFIG) --only parasitics $(TILE_SIGNOFF_VARS) --out $(TILE)/final_rc -j $(THREADS) \
 	  > $(TILE)/final_rc.log 2>&1 || { tail -20 $(TILE)/final_rc.log; exit 1; }
 	@test -s $@
 $(eval $(call hashed,$(TOP)/final_rc.hash,$(TOP)/final.odb,))
 $(TOP_FINAL_RC): $(TOP)/final_rc.hash
 	@echo "sign-off parasitics: final top"
-	@signoff run signoff/top.toml --only parasitics $(TOP_SIGNOFF_VARS) --out $(TOP)/final_rc -j $(THREADS) \
+	@signoff run $(TOP_CONFIG) --only parasitics $(TOP_SIGNOFF_VARS) --out $(TOP)/final_rc -j $(THREADS) \
 	  > $(TOP)/final_rc.log 2>&1 || { tail -20 $(TOP)/final_rc.log; exit 1; }
 	@test -s $@
 
@@ -145,11 +145,13 @@ routed-images: $(TILE)/final.gds $(TOP)/final.gds
 #   figures with runs/signoff.csv. The command refuses --record beside
 #   --release, so the figures are recorded in a run of their own.
 SIGNOFF_FLAGS ?=
-signoff-1.0:
+.PHONY: signoff-levels
+signoff-1.0: signoff-levels
+signoff-levels:
 	$(MAKE) $(TILE)/final.gds $(HANDOFF)/views.done $(TOP)/final.gds $(TOP_HANDOFF)/views.done
 	@status=0; \
-	signoff run signoff/tile.toml $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/top.toml $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(TILE_CONFIG) $(TILE_SIGNOFF_VARS) --out $(BUILD)/signoff/tile_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(TOP_CONFIG) $(TOP_SIGNOFF_VARS) --out $(BUILD)/signoff/top_full -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) CHECK_STAGE=final checks || status=1; \
 	$(MAKE) flat-timing-signoff || status=1; \
 	$(MAKE) clock-figures-final || status=1; \

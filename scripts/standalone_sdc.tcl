@@ -51,6 +51,15 @@ foreach call $clocks {
   set text [string map [list $call $written] $text]
 }
 
+# The grade's period goes in as a number, since a chip flow sets no
+# CORE_PERIOD: the block that reads it becomes the value it gave here
+set grade_block {\n# The 1.25 GHz grade runs every step with CORE_PERIOD = 800\nif \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\n  set (\w+) \$::env\(CORE_PERIOD\)\n\}\n}
+if {[info exists ::env(CORE_PERIOD)]} {
+  regsub -all $grade_block $text "\nset \\1 $::env(CORE_PERIOD)\n" text
+} else {
+  regsub -all $grade_block $text "\n" text
+}
+
 # The helper's own line goes, and the arrivals take its place
 set lines {}
 set count 0
@@ -66,7 +75,7 @@ if {$count != 1} {
   error "standalone_sdc: $project sources the helper $count times, not once"
 }
 set text [join $lines \n]
-foreach word {at_mean_arrival mean_clock_arrival /opt/signoff} {
+foreach word {at_mean_arrival mean_clock_arrival /opt/signoff ::env(} {
   if {[string first $word $text] >= 0} {
     error "standalone_sdc: $word is left in the text"
   }

@@ -1,4 +1,4 @@
-include = "signoff/tile.limits.toml"
+include = ["signoff/tile.limits.toml", "signoff/tile_common.toml"]
 design = "designs/tile.json"
 
 [vars]
@@ -16,20 +16,6 @@ sdc = ["constraints/tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-# Every port: the spine's drivers and loads
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
 
 # Tile budgets (specification, Tile budgets), from the mean clock arrival, in both modes
 [[timing.port]]
@@ -55,18 +41,3 @@ input_ns = [0.0, 0.454]
 [[timing.port]]
 name = ["scan_out"]
 output_ns = [0.0, 0.454]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched during layout; the RTL has the scan ports with scan_out tied low"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the tile's clock gates take their test enable from scan_en, which is high in every test mode, so test_mode has no reader in the tile; the port stays for a uniform test interface with the top"
-
-[[retimed]]
-registers = ["u_sched.d2_a_neg*", "g_two_lanes.g_lane*.u_lane.u_fma.a_q*"]
-reason = "synthesis moves the sign flip of each lane's A operand (a_raw[31] ^ a_neg in lane_slice) across the scheduler's d2_a_neg registers and the FMA's a_q registers; the equivalence check proves the synthesized netlist equal to the RTL"

@@ -18,3 +18,10 @@ synth = "$build/synth.v"
 def = "$build/$stage.def"
 gds = "$build/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]

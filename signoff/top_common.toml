@@ -1,13 +1,5 @@
-# The top's modes, macros, crossings, port budgets and scan, shared by the
-# released top and its ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/top_shift.sdc"]
+# The top's macros, crossings, port budgets and scan, shared by the
+# released top, its ECO and the 1.25 GHz grade
 
 [[macro]]
 name = "fakeram7_128x64"

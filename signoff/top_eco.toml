@@ -31,3 +31,11 @@ except = ["_41134_", "_41137_", "_41138_", "_41139_", "_41140_", "_41193_", "_41
           "_41196_", "_41199_", "_41201_", "_41202_", "_41208_", "_41209_", "_41210_", "_59516_",
           "u_ahb.irq_error_enable$_DFF_P_"]
 reason = "release 1.1 adds CTRL bit 3 and ID version 2 to the bus side as an ECO on release 1.0's routed top; the removed gates are the dead part of the four changed cones, and the new register is the bit itself"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]

@@ -78,16 +78,21 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source flow/tile/pdn.tcl
 
-# Clock at the south centre, ring ports low on the side edges, the rest south
-set names [lmap bterm [$block getBTerms] {$bterm getName}]
-place_pin -pin_name clk -layer $pin_layer_edge_south -location [list $middle 0] \
-  -pin_size {0.024 0.6} -force_to_die_boundary
-lassign $ring_span ring_low ring_high
-set_io_pin_constraint -pin_names [lsearch -all -inline -glob $names {ri_data*}] -region left:$ring_low-$ring_high
-set_io_pin_constraint -pin_names [lsearch -all -inline -glob $names {ro_data*}] -region right:$ring_low-$ring_high
-set south [lsearch -all -inline -not -regexp $names {^(clk|ri_data.*|ro_data.*|VDD|VSS)$}]
-set_io_pin_constraint -pin_names $south -region bottom:2-[expr {[lindex $die_area 2] - 2}]
-place_pins -hor_layers $pin_layer_edge_side -ver_layers $pin_layer_edge_south -min_distance 0.096
+# Clock at the south centre, ring ports low on the side edges, the rest
+# south. A grade built in another's outline takes that one's pins instead.
+if {[info exists pin_plan]} {
+  place_planned_pins $pin_plan
+} else {
+  set names [lmap bterm [$block getBTerms] {$bterm getName}]
+  place_pin -pin_name clk -layer $pin_layer_edge_south -location [list $middle 0] \
+    -pin_size {0.024 0.6} -force_to_die_boundary
+  lassign $ring_span ring_low ring_high
+  set_io_pin_constraint -pin_names [lsearch -all -inline -glob $names {ri_data*}] -region left:$ring_low-$ring_high
+  set_io_pin_constraint -pin_names [lsearch -all -inline -glob $names {ro_data*}] -region right:$ring_low-$ring_high
+  set south [lsearch -all -inline -not -regexp $names {^(clk|ri_data.*|ro_data.*|VDD|VSS)$}]
+  set_io_pin_constraint -pin_names $south -region bottom:2-[expr {[lindex $die_area 2] - 2}]
+  place_pins -hor_layers $pin_layer_edge_side -ver_layers $pin_layer_edge_south -min_distance 0.096
+}
 
 scan_swap
 

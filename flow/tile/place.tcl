@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # First pass places the ports by their logic and orders the chains
 global_placement -skip_io -density $density
-place_pins -hor_layers $pin_layer_edge_side -ver_layers $pin_layer_edge_south -min_distance 0.096
+if {![info exists pin_plan]} {
+  place_pins -hor_layers $pin_layer_edge_side -ver_layers $pin_layer_edge_south -min_distance 0.096
+}
 scan_stitch clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 
 global_placement -timing_driven -routability_driven -density $density

@@ -30,3 +30,8 @@ set ring_span {1.0 27.0}
 
 # Placement
 set density 0.68
+
+# Another speed grade's settings, where make builds one (GRADE)
+if {[info exists ::env(GRADE)]} {
+  source flow/$::env(GRADE)/settings.tcl
+}

@@ -224,10 +224,16 @@ foreach iterm [$clock_net getITerms] {
   dict lappend local_loads $nearest $iterm
 }
 set local_nets {}
+set local_columns {}
 foreach column $column_x {
+  # A column with no register of the top nearest to it has no local tree,
+  # and its twin buffer goes
   if {![dict exists $local_loads $column]} {
-    error "clock: no register of the top near column $column"
+    odb::dbInst_destroy [dict get $local_buffers $column]
+    puts "clock: column $column roots no register of the top"
+    continue
   }
+  lappend local_columns $column
   set net [tree_net clock_local_net_$column [dict get $local_buffers $column] [dict get $local_loads $column]]
   lappend local_nets $net
   puts "clock: column $column roots [llength [dict get $local_loads $column]] loads of the top"
@@ -250,7 +256,7 @@ estimate_parasitics -placement
 # Registers of each local tree, behind its clock gates too, for the balance
 # below
 set members {}
-foreach column $column_x {
+foreach column $local_columns {
   set flops {}
   foreach iterm [dict get $local_loads $column] {
     set inst [$iterm getInst]
@@ -274,7 +280,7 @@ foreach column $column_x {
 # buffers on paths into another, so the local clocks are kept apart while it
 # runs.
 set groups [list -group [get_clocks clk] -group [get_clocks hclk]]
-foreach column $column_x {
+foreach column $local_columns {
   create_clock -name local_$column -period $period [get_pins clock_local_$column/Y]
   lappend groups -group [get_clocks local_$column]
 }
@@ -282,7 +288,7 @@ set_clock_groups -name local_trees -asynchronous {*}$groups
 set_cts_config -skip_nets [concat [list [$clock_net getName]] [lmap net $tree_nets {$net getName}]]
 clock_tree_synthesis -buf_list {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx24_ASAP7_75t_R
 unset_clock_groups -asynchronous -name local_trees
-foreach column $column_x {
+foreach column $local_columns {
   delete_clock [get_clocks local_$column]
 }
 set_propagated_clock [all_clocks]
@@ -348,7 +354,7 @@ proc latest {flops} {
 set late_derate 1.05
 set delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-foreach column $column_x {
+foreach column $local_columns {
   set tiles [dict get $columns $column]
   set tap_arrivals [lmap tap $tiles {get_property [get_pins [lindex $tap 0]/clk] arrival_max_rise}]
   set tap_slew [tcl::mathfunc::max {*}[lmap tap $tiles {get_property [get_pins [lindex $tap 0]/clk] slew_max_rise}]]

@@ -78,20 +78,25 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source flow/top/pdn.tcl
 
 # Ports: channel west and precoder east on the spine, AHB north and clock,
-# reset and scan south in the midline channel
-set names [lmap bterm [$block getBTerms] {$bterm getName}]
-proc ports {pattern} {
-  upvar names names
-  return [lsearch -all -inline -regexp $names $pattern]
+# reset and scan south in the midline channel. A grade built in another's
+# outline takes that one's pins instead.
+if {[info exists pin_plan]} {
+  place_planned_pins $pin_plan
+} else {
+  set names [lmap bterm [$block getBTerms] {$bterm getName}]
+  proc ports {pattern} {
+    upvar names names
+    return [lsearch -all -inline -regexp $names $pattern]
+  }
+  place_pin -pin_name clk -layer M7 -location $clock_root -pin_size {0.032 0.6} -force_to_die_boundary
+  lassign $midline west east
+  set spine_ports "[expr {$spine_bottom + 2}]-[expr {$spine_top - 2}]"
+  set_io_pin_constraint -pin_names [ports {^ch_}] -region left:$spine_ports
+  set_io_pin_constraint -pin_names [ports {^pc_}] -region right:$spine_ports
+  set_io_pin_constraint -pin_names [ports {^(h[a-z]+|irq)}] -region top:[expr {$west + 0.5}]-[expr {$east - 0.5}]
+  set_io_pin_constraint -pin_names [ports {^(rst_n|scan_|test_mode)}] -region bottom:[expr {$west + 0.5}]-[expr {$east - 0.5}]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.064
 }
-place_pin -pin_name clk -layer M7 -location $clock_root -pin_size {0.032 0.6} -force_to_die_boundary
-lassign $midline west east
-set spine_ports "[expr {$spine_bottom + 2}]-[expr {$spine_top - 2}]"
-set_io_pin_constraint -pin_names [ports {^ch_}] -region left:$spine_ports
-set_io_pin_constraint -pin_names [ports {^pc_}] -region right:$spine_ports
-set_io_pin_constraint -pin_names [ports {^(h[a-z]+|irq)}] -region top:[expr {$west + 0.5}]-[expr {$east - 0.5}]
-set_io_pin_constraint -pin_names [ports {^(rst_n|scan_|test_mode)}] -region bottom:[expr {$west + 0.5}]-[expr {$east - 0.5}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.064
 
 scan_swap
 

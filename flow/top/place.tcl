@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A first pass places the ports by their logic and orders the chains
 global_placement -skip_io -density $density
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.064
+if {![info exists pin_plan]} {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.064
+}
 scan_stitch clk {{scan_in[16] scan_out[16]}}
 scan_stitch hclk {{scan_in[17] scan_out[17]}}
 

@@ -45,3 +45,8 @@ set clock_layers M4-M7
 
 # Placement
 set density 0.60
+
+# Another speed grade's settings, where make builds one (GRADE)
+if {[info exists ::env(GRADE)]} {
+  source flow/$::env(GRADE)/settings.tcl
+}

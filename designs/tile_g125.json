@@ -1,0 +1,73 @@
+{
+  "top": "rzfp_tile",
+  "files": [
+    "build/g125_src/rtl/common/rzfp_pkg.sv",
+    "build/g125_src/rtl/common/*.sv",
+    "build/g125_src/rtl/fp/*.sv",
+    "build/g125_src/rtl/tile/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rzfp_tb",
+    "files": [
+      "build/g125_src/rtl/top/*.sv",
+      "build/g125_src/tb/ahb_master.sv",
+      "build/g125_src/tb/channel_source.sv",
+      "build/g125_src/tb/precoder_sink.sv",
+      "build/g125_src/tb/rzfp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=full_64x64 +seed=2",
+      "+test=tall_64x8 +seed=3",
+      "+test=small +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_bus +seed=6",
+      "+test=config +seed=7",
+      "+test=errors +seed=8",
+      "+test=passes +seed=9",
+      "+test=stall +seed=10",
+      "+test=irq_errors +seed=11"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rzfp_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -83,7 +83,8 @@ for mode in func shift; do
     [ -s "$figures" ] || fail "no figures for $mode at $corner"
     for name in tile_parasitics top_parasitics clocks setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unannotated_drivers \
         ring_0_1_hold_ps ring_1_2_hold_ps ring_2_3_hold_ps ring_3_4_hold_ps ring_4_5_hold_ps ring_5_6_hold_ps \
-        ring_6_7_hold_ps ring_7_0_hold_ps pivot_out_setup_ps pivot_out_hold_ps pivot_in_setup_ps pivot_in_hold_ps; do
+        ring_6_7_hold_ps ring_7_0_hold_ps pivot_out_setup_ps pivot_out_hold_ps pivot_in_setup_ps pivot_in_hold_ps \
+        port_setup_wns_ps port_hold_wns_ps; do
       value=$(awk -v name=$name '$1 == name {print $2}' "$figures")
       [ -n "$value" ] || fail "no $name for $mode at $corner"
       echo "FIGURE flat_${mode}_${corner}_$name $value"
@@ -123,13 +124,17 @@ summary=$out/summary.rpt
   printf '%-22s %12s %12s %12s %12s\n' figure func/SS func/FF shift/SS shift/FF
   for name in setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps pivot_out_setup_ps pivot_out_hold_ps \
       pivot_in_setup_ps pivot_in_hold_ps ring_0_1_hold_ps ring_1_2_hold_ps ring_2_3_hold_ps ring_3_4_hold_ps \
-      ring_4_5_hold_ps ring_5_6_hold_ps ring_6_7_hold_ps ring_7_0_hold_ps unannotated_drivers; do
+      ring_4_5_hold_ps ring_5_6_hold_ps ring_6_7_hold_ps ring_7_0_hold_ps port_setup_wns_ps port_hold_wns_ps \
+      unannotated_drivers; do
     row=$(printf '%-22s' "$name")
     for column in func_SS func_FF shift_SS shift_FF; do
       row="$row $(printf '%12s' "$(awk -v name=$name '$1 == name {print $2}' "$out/$column.figures")")"
     done
     echo "$row"
   done
+  echo
+  echo "port_*: paths from and to the top's ports, reported and not judged here;"
+  echo "the top's sign-off times them against the mean arrival at its own registers"
   echo
   echo "$verdict"
 } > "$summary"

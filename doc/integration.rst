@@ -19,6 +19,25 @@ row names another run, and the release 1.1 run repeats them within the
 tolerances its record gives. Figures that rest on the SRAMs' typical-only
 views are marked as estimates.
 
+Two speed grades
+----------------
+
+The block comes in two grades with one footprint: release 1.1 at 1.1 GHz
+(909 ps) and the 1.25 GHz grade of release 1.2 (800 ps). Both have the same
+outline, pins, keep-out, channels and bumps, compared abstract to abstract
+for every pin (``make lef-check-g125``), the same function and register
+map, ID included, and the same hclk and scan clocks. The chip takes either
+package in the same place, with no change to its floorplan, routing or
+power grid, and its own timing reads the grade's Liberty views and
+standalone SDC. The grade's package says which grade it holds in
+CONTENTS.txt and MANIFEST.sha256, and its constraints carry the 800 ps
+period as a number. The outside budgets at the block's ports are absolute
+in both grades (channel 410 ps, precoder 450 ps, AHB 1.0 ns), so the chip
+gives the 1.25 GHz grade no more time outside than the 1.1 GHz one. Only
+clk's period and the grade's power differ at the boundary: the 1.25 GHz
+grade draws more (runs/r26-g125.rst), which the bump plan and the M8 and M9
+mesh carry within the specification's drop limit (estimates).
+
 Views
 -----
 

@@ -748,6 +748,71 @@ pairs on the tiles' own pins the routed top drops 1.36% on VDD and 1.20% on
 VSS at sign-off (run r18). All four figures are estimates on typical-only
 SRAM views.
 
+The 1.25 GHz grade
+------------------
+
+The same unit is also built as a faster grade, closed at 1.25 GHz (800 ps)
+in release 1.1's outlines and with its pins, bumps, keep-out and channels,
+so that the chip can take either grade in the same place. Its function and
+register map are release 1.1's, ID included. It is a new implementation
+from the RTL, synthesized, placed and routed for 800 ps, and the 1.1 GHz
+grade stays as released. Everything above holds for the grade, with the
+numbers below in place of those of the 909 ps cycle.
+
+=============================  ==============================================
+target                         1.25 GHz grade
+=============================  ==============================================
+clk, functional mode           800 ps
+hclk                           2.5 ns
+scan shift                     10 ns on both clocks
+uncertainty                    27 ps setup, 8 ps hold
+OCV                            5% on cells and nets, 10% on the SRAMs
+corners                        setup at SS (0.63 V, 100 C), hold at FF
+port budgets outside the unit  channel 410 ps, precoder 450 ps, AHB 1.0 ns
+ring hop                       one cycle, register to register
+pivot loop                     at most 14 cycles
+32 x 64 update                 at most 640,000 cycles x lanes
+tap spread                     20 ps at SS and at FF
+skew                           60 ps within a tile, 120 ps tile to tile
+insertion                      650 ps, root pin to any flop
+hold buffers, SLVT             under 7% of cell area, at most 35% of cells
+static IR drop                 1% tile, 2% top, power at 1.25 GHz (estimates)
+outline and pins               release 1.1's, compared LEF to LEF
+=============================  ==============================================
+
+The outside port budgets are absolute, so the inside of the unit keeps
+111 ps less of each cycle. The tile keeps the same shares of the cycle as at
+909 ps, which restates its budgets:
+
+=============================  =====  =============  =========  ============
+ports                          dir    max delay      min delay  tile keeps
+=============================  =====  =============  =========  ============
+rst_n, ld_*, ul_credit,        in     0.60 (480 ps)  0          293 ps
+pv_*, cm_*
+ul_valid, ul_data, dg_*,       out    0.60 (480 ps)  0          293 ps
+st_data
+ri_data                        in     0.45 (360 ps)  -45 ps     413 ps
+ro_data                        out    0.65 (520 ps)  0          253 ps
+scan_en, test_mode, scan_in    in     0.50 (400 ps)  0          373 ps
+scan_out                       out    0.50 (400 ps)  0          373 ps
+=============================  =====  =============  =========  ============
+
+A ring hop then leaves the top 520 + 360 - 773 = 107 ps for the link,
+against 118 ps at 909 ps. The ring's hold padding does not depend on the
+cycle and stays at 45 ps. The top's scan ports keep a tenth of the 909 ps
+cycle (90.9 ps) outside, because the tester does not follow the core
+clock.
+
+The constraints read the period from CORE_PERIOD (800 for the grade, 909
+when it is unset), and the grade's design files and sign-off
+configurations (tile-g125, top-g125) give the 800 ps target, since the
+specification's locked limits give 909 ps as the longest period. The
+grade's RTL is release 1.1's with one change, in the unloader: the output
+skid's copy of a beat is loaded on every take, not only when the port
+stalls, which takes pc_ready off 129 register enables. The copy is read
+only while skid_valid is set, and a take happens only while it is clear,
+so nothing changes at the port or in any cycle count.
+
 Test case files
 ---------------
 

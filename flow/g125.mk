@@ -51,10 +51,12 @@ checks-g125: gds-g125
 
 # Whole sign-off of the grade: both levels to GDS, the sign-off command at
 # each (SIGNOFF_FLAGS=--release for the release bars), the project's own
-# checks on the final levels, and the pins against release 1.1's
+# checks on the final levels, then release 1.1 built beside it and checked
+# against its sums, and the grade's outlines and pins against release 1.1's
 signoff-g125: g125-sources
 	+@status=0; \
 	$(call g125,signoff-levels) || status=1; \
+	$(MAKE) --no-print-directory release-1.1-check || status=1; \
 	$(MAKE) --no-print-directory lef-check-g125 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-g125: a step failed"; fi; exit $$status
 

@@ -25,6 +25,15 @@ else
   state="clean"
 fi
 
+# The speed grade that the constraints were read at
+if [ -n "${CORE_PERIOD:-}" ]; then
+  grade="the grade at a core period of $CORE_PERIOD ps (${GRADE:-unnamed}), built in $BUILD"
+  rebuild="make cts-${GRADE:-} THREADS=8"
+else
+  grade="release 1.1's grade at a core period of 909 ps"
+  rebuild="make build/top/cts.odb THREADS=8"
+fi
+
 rm -rf "$OUT.tmp"
 mkdir -p "$OUT.tmp"
 
@@ -81,10 +90,10 @@ which sources clock/tree_hooks.tcl (tools/tree_hooks.tcl) and the flow's
 setup. From a checkout of commit $commit, with the placed top and the
 routed tile's views built, this rebuilds it from the placed database:
 
-  make build/top/cts.odb THREADS=8
+  $rebuild
 
-which runs clock.tcl in the layout tool on build/top/place.odb, with the
-routed tile's views in build/tile/handoff. tools/README.rst in the
+which runs clock.tcl in the layout tool on the placed top, with the routed
+tile's views. tools/README.rst in the
 repository names the tool and its version.
 
 figures_SS.txt, figures_TT.txt and figures_FF.txt are the tap arrivals,
@@ -98,7 +107,8 @@ cp "$BUILD/checks/flat_signoff/summary.rpt" "$OUT.tmp/top/flat_timing_summary.rp
 cp signoff/top_bumps.toml "$OUT.tmp/top/bump_feed_points.toml"
 
 cat > "$OUT.tmp/CONTENTS.txt" <<EOF
-Coreopsis-RZFP hand-off package, built from commit $commit ($state).
+Coreopsis-RZFP hand-off package, built from commit $commit ($state),
+of $grade.
 The integration notes (doc/integration.rst) say what each view is for.
 
 For each level, tile/ (rzfp_tile) and top/ (rzfp_top):
@@ -130,6 +140,7 @@ EOF
 {
   echo "# Coreopsis-RZFP hand-off package"
   echo "# commit $commit ($state)"
+  echo "# $grade"
   echo "# written $(date -u +%Y-%m-%dT%H:%M:%SZ)"
   echo "# level tile rzfp_tile"
   echo "# level top rzfp_top"

@@ -30,6 +30,12 @@ $(G125_SRC)/applied: $(G125_SRC).hash $(ECO_SRC)/applied
 test-units-g125: g125-sources
 	$(G125_SRC)/tb/top/run_core_units.sh $(abspath $(G125))/core_units unloader
 
+# The bench's runs on the grade's sources under the wrapper that times the
+# pivot loop
+.PHONY: bench-pivot-loop-g125
+bench-pivot-loop-g125: g125-sources
+	@DESIGN=designs/top_g125.json BENCH_OUT=$(G125)/bench $(call bench_runs,pivot_loop)
+
 .PHONY: place-g125 early-g125 cts-g125 gds-g125 checks-g125 signoff-g125 record-g125 lef-check-g125 \
   lef-check-g125-fails release-g125 release-check-g125 release-check-fails-g125 release-1.1-check
 

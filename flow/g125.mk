@@ -102,3 +102,8 @@ lef-check-g125-fails: $(HANDOFF)/views.done
 	@sed -f tests/cases/compare_lef/move_pin.sed $(HANDOFF)/rzfp_tile.lef > $(MOVED_LEF)/rzfp_tile.lef
 	@! cmp -s $(HANDOFF)/rzfp_tile.lef $(MOVED_LEF)/rzfp_tile.lef || { echo "no pin found to move"; exit 1; }
 	@$(call must_fail,compare_lef,$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF)/rzfp_tile.lef $(MOVED_LEF)/rzfp_tile.lef,$(MOVED_LEF)/check.log,^FAIL rzfp_tile pin)
+
+# Picture of the grade's routed top from its GDS, kept in doc/
+.PHONY: routed-image-g125
+routed-image-g125: gds-g125
+	$(PYTHON_EXE) scripts/routed_image.py --gds $(G125)/top/final.gds --top rzfp_top --out doc/top_routed_g125.png

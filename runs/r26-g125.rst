@@ -75,7 +75,7 @@ than the reference register, and OpenROAD read the same global route at
 skid registers read pc_ready only to hold their copy while the port takes
 the beat straight into the output registers, and their copy is read only
 while skid_valid is set, which a take never finds set. g125/01 loads the
-copy on every take instead, which leaves pc_ready on 133 enables and
+copy on every take instead, which leaves pc_ready on 132 registers and
 changes nothing at the port or in any cycle count. With it the top passed
 the flow's gate at global route (+3.3 ps) and routed at +8.6 ps.
 

@@ -45,3 +45,5 @@ r25-tile-800,2026-12-23,tile,release 1.1's final tile timed at 800 ps (sign-off'
 r25-top-800,2026-12-23,top,release 1.1's final top timed at 800 ps (sign-off's extraction),-66.8 (SS),-10638,7.05 (FF),0,0,51378,9584.6
 r26-tile-g125-record,2026-12-23,tile,sign-off record of the 1.25 GHz grade (800 ps),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
 r26-top-g125-record,2026-12-23,top,sign-off record of the 1.25 GHz grade (800 ps),17.8 (SS),0.0,7.06 (FF),0,0,52019,9853.4
+r27-tile-release,2026-12-23,tile,sign-off of the 1.25 GHz grade with release bars (release 1.2; make signoff-g125; clean checkout),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
+r27-top-release,2026-12-23,top,sign-off of the 1.25 GHz grade with release bars (release 1.2; make signoff-g125; clean checkout),17.8 (SS),0.0,7.06 (FF),0,0,52019,9853.4

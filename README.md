@@ -5,9 +5,11 @@ satellite gateway ASIC. For each channel matrix of up to 64 beams by 64 feeds
 in complex FP32 it forms the regularized Gram matrix, factors it as L D L^H,
 solves by forward and back substitution, and streams out the precoder after a
 per-beam power normalization that keeps every feed under its limit. It is
-built in ASAP7 at 1.1 GHz as eight identical hardened tiles, each with two
-FP32 FMA lanes and ten SRAMs, around a top spine that holds the loader, the
-pivot and normalization units, the sequencer and an AHB-Lite slave.
+built in ASAP7 as eight identical hardened tiles, each with two FP32 FMA
+lanes and ten SRAMs, around a top spine that holds the loader, the pivot and
+normalization units, the sequencer and an AHB-Lite slave, in two speed
+grades with one footprint: 1.1 GHz (release 1.1) and 1.25 GHz (release
+1.2).
 
 ![Routed top level: eight tiles around the spine, the monitor keep-out in black](doc/top_routed.png)
 
@@ -17,6 +19,7 @@ pivot and normalization units, the sequencer and an AHB-Lite slave.
 |---|---|---|---|
 | 1.0 | 4a64543 | runs/r22-release.rst | doc/release-1.0.rst |
 | 1.1 | 054de68 | runs/r24-release-1.1.rst | doc/release-1.1.rst |
+| 1.2 | 87cbbcf | runs/r27-release-1.2.rst | doc/release-1.2.rst |
 
 Each release is named by its commit, and the repository holds no tags.
 Release 1.1 adds CTRL bit 3, which raises irq while a start is ignored or
@@ -42,40 +45,59 @@ The chip team starts with the integration notes (doc/integration.rst), and
 the release notes list the package, the weaknesses that stand and what was
 not run. The tools and the step each one runs are in tools/README.rst.
 
+Release 1.2 is the 1.25 GHz grade (800 ps): release 1.1's function,
+register map, pins and outlines, built again from the RTL for the faster
+clock into build/g125, with one RTL change (g125/01, the unloader's skid
+copy taken off pc_ready). Release 1.1 stays the 1.1 GHz product and still
+builds. A clean checkout of commit 87cbbcf was rebuilt with an empty
+build folder by one command line, which builds the grade's levels, runs
+sign-off on both with the release bars and the project's own checks,
+rebuilds release 1.1 against its sha256 sums, compares both abstracts with
+release 1.1's pin by pin, and gathers the grade's package and reads it back
+(runs/r27-release-1.2.rst):
+
+    make signoff-g125 THREADS=8 SIGNOFF_FLAGS=--release; make release-g125 THREADS=8; make release-check-fails-g125 THREADS=8
+
+Both of the grade's levels give **SIGNOFF PASS** at 800 ps with the release
+bars and the locked bench (tile-g125 and top-g125).
+
 ## Targets and results
 
-Every figure comes from the release run, r24-release-1.1, on the layouts of
-commit 054de68, unless the last column names another run. The tile's RTL is
-that of commit 6a6b474, and the top's is the same with
-eco/01-start-error-irq.patch. Figures that rest on the SRAMs or on the
+The 1.1 GHz column comes from release 1.1's run, r24-release-1.1, on the
+layouts of commit 054de68, and the 1.25 GHz column from release 1.2's run,
+r27-release-1.2, on those of commit 87cbbcf, unless the last column names
+another run. The grade's targets are the specification's at 800 ps (the
+plan, section The 1.25 GHz grade). Figures that rest on the SRAMs or on the
 tiles' power use their typical-only views and are estimates.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | r24-release-1.1, workload run |
-| CYCLES of every update against the model | exact | 46 of 46 updates read over the bus, every update by the bench's own count | r20, r21 |
-| pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot of every run (529 pivots) | r20 |
-| bit-exact precoder on every bench case | every word | top 11 of 11 runs, tile 10 of 10; gate level 22 of 22 and 20 of 20 | r24-release-1.1 |
-| start-error interrupt (release 1.1) | as the interface description | run irq_errors and the bus-side unit bench pass | r23, r24-release-1.1 |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r24-release-1.1 |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r24-release-1.1 |
-| ECO on release 1.0's top | [frozen]: ports, pins, outline, placement and tree kept | 175 cells added, 16 removed, none moved or resized; tile GDS equal to 1.0's | r23, r24-release-1.1 |
-| tile outline at RTL freeze | 16,600 um2, 62% utilization | 146 x 113.6 um (16,586 um2), 62.15% routed | r15, r24-release-1.1 |
-| die outline | 183,000 um2, two rows of four tiles, channels at most 12 um | 624 x 293.2 um (182,957 um2), 10 um channels | r15, r24-release-1.1 |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | r24-release-1.1 |
-| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | r24-release-1.1 |
-| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | r24-release-1.1 |
-| ring-link hold at FF, worst link, flat | at least 0 | +100.7 ps (tile 1 to 2) | r24-release-1.1 |
-| setup / hold uncertainty | 27 / 8 ps | in every SDC | constraints/ |
-| root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | r24-release-1.1 |
-| tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | r24-release-1.1 |
-| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | r24-release-1.1 |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | r24-release-1.1 |
-| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | r24-release-1.1 |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | r24-release-1.1 |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | r24-release-1.1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | r24-release-1.1 |
-| CI from a clean clone | 30 minutes | 25 minutes | r24-release-1.1 |
+| target (specification) | limit | 1.1 GHz (909 ps) | 1.25 GHz (800 ps) | run |
+|---|---|---|---|---|
+| 32 x 64 update, cycles x total lanes | at most 640,000 | 34,894 x 16 = 558,304 | 34,894 x 16 = 558,304 | r24, r27, workload run |
+| CYCLES of every update against the model | exact | 46 of 46 updates read over the bus, every update by the bench's own count | the same bench, every run passing | r20, r21, r27 |
+| pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot (529 pivots) | 13 on every pivot (550 pivots) | r20, r27 |
+| bit-exact precoder on every bench case | every word | top 11 of 11 runs, tile 10 of 10; gate level 22 of 22 and 20 of 20 | top 11 of 11, tile 11 of 11; gate level 22 of 22 at both | r24, r27 |
+| start-error interrupt (release 1.1) | as the interface description | run irq_errors and the bus-side unit bench pass; six start-error cases caught (`make mutants-start-error`) | run irq_errors passes | r23, r24, r27 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r24, r27 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r24, r27 |
+| outline and pins | 1.1: fixed at RTL freeze; 1.2: release 1.1's | tile 146 x 113.6 um, die 624 x 293.2 um, 10 um channels | equal to release 1.1's, every pin (552 tile, 418 top) | r15, r27 |
+| utilization, tile | 62% at RTL freeze | 62.1% routed | 62.5% routed | r24, r27 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | tile +18.2 ps, top +17.8 ps | r24, r27 |
+| period at zero setup slack | | tile 881 ps, top 867 ps | tile 782 ps, top 782 ps | r24, r27 |
+| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | tile +5.37 ps, top +7.06 ps | r24, r27 |
+| flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | setup +15.2 ps at SS, hold +5.4 ps at FF; the top's port paths reported apart | r24, r27 |
+| ring-link hold at FF, worst link, flat | at least 0 | +100.7 ps (tile 1 to 2) | +91.2 ps (tile 1 to 2) | r24, r27 |
+| setup / hold uncertainty | 27 / 8 ps | in every SDC | in every SDC | constraints/ |
+| root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | 519.0 ps (routed, flat) | r24, r27 |
+| tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | 19.9 / 16.5 ps from the H-tree script alone | r24, r27 |
+| skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | 30.6 / 50.5 ps (routed, flat) | r24, r27 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | 3.9% tile, 4.4% top | r24, r27 |
+| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | 22.0% tile, 16.3% top | r24, r27 |
+| cell area | | 5,765.0 um2 tile, 9,584.6 um2 top | 5,826.0 um2 tile, 9,853.4 um2 top | r24, r27 |
+| power at the grade's clock (estimate) | | 67.0 mW tile, 548.7 mW top | 74.2 mW tile, 607.9 mW top | r24, r27 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | tile 0.53%, top 1.51% on the worse rail (estimates) | r24, r27 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | pass, pass, 0 at both levels | r24, r27 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | SIGNOFF PASS at both levels, with the release bars | r24, r27 |
+| CI from a clean clone | 30 minutes | 25 minutes | 34 minutes, beside the release run | r24, r27 |
 
 ## RTL freeze
 
@@ -97,6 +119,16 @@ RTL line changes, and rtl/ itself stays release 1.0's, so that make still
 builds the released layouts, which are the ECO's start. The bench's change
 is eco/02-start-error-irq-bench.patch.
 
+Release 1.2, the 1.25 GHz grade, changes the RTL in one more place, as the
+patch g125/01-unloader-skid-load.patch on release 1.1's sources, applied to
+a copy in build/g125_src. The reason is a report (runs/r26-g125.rst): at
+800 ps the precoder port's pc_ready paths still missed by up to 32 ps after
+every fix in the layout, and 129 of their 261 ends were the skid's copy
+registers, whose copy is read only while skid_valid is set. The copy is now
+loaded on every take, which changes nothing at the port or in any cycle
+count, so the specification, interface, model and test cases stay release
+1.1's.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents, the
@@ -114,13 +146,29 @@ netlists. For release 1.1 also: the start-error interrupt in the interface,
 the specification and the review table (E1), its bench cases, the
 functional ECO on release 1.0's routed top with its [frozen] section, the
 package's standalone SDC with its timing check, the worst paths in the run
-record, and release 1.1 from one clean rebuild.
+record, and release 1.1 from one clean rebuild. For release 1.2 also: the
+reading of release 1.1's misses at 800 ps by unit and cause (r25), the
+grade's flow, constraints and sign-off configurations in their own build
+folder, its RTL patch, both levels at SIGNOFF PASS at 800 ps with the
+release bars, the comparison of both abstracts with release 1.1's, release
+1.1 rebuilt against its sums, the grade's package, and release 1.2 from one
+clean rebuild.
 
 The tap spread is met by the H-tree script alone, since the corridor of
 r22. The ECO left the tree as it was, but for the new register on a leaf
 net of the bus side.
 
 Nothing is pending. These weaknesses stand with the pass:
+
+- The 1.25 GHz grade's margins are thinner. Its hold repair keeps release
+  1.1's aims (5 ps at the tile's global route, 7 ps in the top's ECO
+  round), but the routed levels came to +3.2 ps and +3.6 ps in the flow,
+  and sign-off reads +5.37 ps and +7.06 ps at FF. Its H-tree taps
+  spread 19.9 ps at SS against the limit of 20 ps (release 1.1: 11.2 ps).
+- Flat timing reports the paths at the top's ports apart and leaves them to
+  the top's sign-off, because read flat the clock-arrival helper's mean
+  takes in the tiles' registers. On the 1.25 GHz grade those paths read
+  -19.8 ps of setup and -0.8 ps of hold at SS that way (r26).
 
 - The SRAMs have typical-only timing views. Their paths are timed with
   twice the OCV derate, and the tiles' power, the top's power and both
@@ -181,6 +229,13 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make bench-pivot-loop` | the bench's eleven runs of release 1.1 under the wrapper that times the pivot loop |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
+| `make mutants-start-error` | the five start-error mutants and release 1.0's RTL, each of which must fail the bench named for it, after the unchanged copy passes both |
+| `make g125-sources` | the 1.25 GHz grade's sources in build/g125_src: release 1.1's patched copy with g125/*.patch |
+| `make place-g125 early-g125 cts-g125 gds-g125` | the grade's levels in build/g125 through placement (with early sign-off and the floorplan check), the clock trees, and routing, ECO, GDS and hand-off views |
+| `make signoff-g125` | the grade's whole sign-off (tile-g125, top-g125) and own checks, release 1.1 rebuilt against its sums (`make release-1.1-check`), and both abstracts against release 1.1's (`make lef-check-g125`); `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make release-g125 release-check-fails-g125` | the grade's package in build/g125/release with its read-back, and the read-back and SDC check on damaged copies |
+| `make record-g125` | the grade's figures into runs/signoff.csv, in sign-off runs of their own |
+| `make test-units-g125 bench-pivot-loop-g125` | the unloader's unit bench and the bench under the pivot-loop wrapper on the grade's sources |
 
 CI runs the model and unit benches (the bus side's on release 1.1's
 patched sources too), the bench's runs under the pivot-loop wrapper, and
@@ -208,7 +263,14 @@ extraction of it and the timing round), runs the gate on the ECO's top and
 proves its final netlist equal to the changed RTL, so that a change that
 breaks the start or the ECO fails there. The start's GDS is compared with
 release 1.0's sha256 sums only by `make signoff`, because the sums were
-taken from builds with eight threads and CI builds with three.
+taken from builds with eight threads and CI builds with three. For the
+1.25 GHz grade CI runs the unloader's unit bench on the grade's sources and
+builds both of the grade's levels through placement, with early sign-off
+and the floorplan check (`make early-g125`), and the abstract comparison
+must fail on a tile abstract with one pin moved (`make
+lef-check-g125-fails`). The grade's pins are compared with release 1.1's
+only by `make signoff-g125`, since CI's release 1.1 is built with three
+threads.
 
 CI runs in three parts side by side, which write no common files: the model
 and unit benches with the top's function checks (`make ci-function-top`),
@@ -253,6 +315,7 @@ build/ holds every result and can be a link to a folder elsewhere.
 - doc/tile.rst: the tile's design
 - doc/integration.rst: the integration notes, what the chip team needs
   from each view and what the chip must keep
-- doc/release-1.0.rst, doc/release-1.1.rst: the release notes
+- doc/release-1.0.rst, doc/release-1.1.rst, doc/release-1.2.rst: the
+  release notes
 - runs/: the run table and a record of each run that decided something
 - model/report.txt: FP32 accuracy and normalization pass counts

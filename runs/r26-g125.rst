@@ -141,7 +141,7 @@ The project's own checks on the final levels passed: unknown outputs, scan
 shift, the cell shares, the routed gate (19 and 20 items), the clock
 figures (flat at SS and FF, 0 missed) and equivalence of both final
 netlists. Flat timing on sign-off's extraction gives +15.2 ps of setup at
-SS and +5.4 ps of hold at FF, with the ring links at +91.1 ps or more at FF.
+SS and +5.4 ps of hold at FF, with the ring links at +91.2 ps or more at FF.
 Its paths at the top's ports read -19.8 ps of setup at SS and -0.8 ps of
 hold at SS, because read flat the clock-arrival helper's mean takes in the
 tiles' registers and moves the ports' reference to a tile register at

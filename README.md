@@ -296,6 +296,11 @@ package step of the release run still going for its first six minutes
 | the tile's function checks | 3 | 9 |
 | flow, two stages at a time, with release 1.1's ECO | 2 x 3 | 19 |
 
+A clean clone of commit 87cbbcf (release 1.2), with the grade's steps
+added, passed in 34 minutes (function-tile 11, function-top 32, flow 34)
+while release 1.2's run used eight threads of the same machine (r27); it
+was not timed alone.
+
 A clean clone of commit 4a64543 (release 1.0) took 21 minutes on an idle
 machine, with 10 minutes for the tile's part and 15 for the flow.
 With four threads and the parts one after another, CI on commit 12006db

@@ -450,20 +450,36 @@ ring words in arrival order as jobs of its lanes:
 * A FACT word may start five edges after its arrival, once its scaling into
   L is in place, and every other job one edge after. A job starts no
   sooner than the edge on which the job before it ends.
-* With S_t = f_t plus the own Gram columns j with k < j <= i, a FACT word
-  takes max(S_t, R) + max(S_t, 1) cycles and a FACT lead f_t + 2. Each FACT
-  word that arrives while a job runs holds that job for a cycle, and no
-  job starts on the edge it arrives. A BACK lead takes max(f_t, R) cycles
-  and a BACK word twice that.
+* A job runs in slots of one edge each. A job that starts on edge s has its
+  slot j on the j-th edge after s on which no FACT word arrives at the
+  tile, and it ends on the edge of its last slot. A FACT word therefore
+  holds the running job on its arrival edge itself, and no job starts on
+  that edge. The lanes issue in the slots below, where S_t for word i of
+  column k is f_t plus the number of own Gram columns j with k < j <= i.
+  The second run of issues of a word is its second step.
+
+  =========  ==========================  ===================================
+  job        slots                       issues in slots
+  =========  ==========================  ===================================
+  FACT lead  f_t + 2                     1 to f_t
+  FACT word  max(S_t, R) + max(S_t, 1)   1 to S_t, and max(S_t, R) + 1 to
+                                         max(S_t, R) + S_t
+  BACK lead  max(f_t, R)                 1 to f_t
+  BACK word  2 max(f_t, R)               1 to f_t, and max(f_t, R) + 1 to
+                                         max(f_t, R) + f_t
+  =========  ==========================  ===================================
+
 * In FACT the first pivot reaches the tiles 21 edges after FACT is driven,
   and the pivot of column k+1 reaches them 21 edges after its owner issues
   the first slot of the second step of word k+1 (seven edges to the result,
-  one to the ``dg_`` register and the 13 of the pivot loop). The owner sends
-  the lead of column k+1 once its lanes have ended column k and the pivot
-  came in at an earlier edge.
-* In BACK the first lead leaves 5 edges after BACK is driven, and each later
-  lead one edge after the last word of the previous column reaches its
-  owner.
+  one to the ``dg_`` register and the 13 of the pivot loop). The owner of
+  column 0 sends its lead on the edge after the first pivot comes in. The
+  owner of column k+1 sends its lead on the edge on which its job for the
+  last word of column k ends, or on the edge after the pivot of column k+1
+  comes in if that is later.
+* In BACK the first lead leaves 5 edges after BACK is driven. The lead of
+  column k-1 leaves one edge after the last ring word of column k (its lead
+  when k = K-1) reaches the owner of column k-1.
 * The phase ends 13 edges after the last lane issue in any tile or 6 edges
   after the last job ends, whichever is later.
 
@@ -475,41 +491,60 @@ Cycle 1 is the one after the edge that drives the command.
 * The unit asks the unloader for one tile beat a cycle while fewer than two
   of the beats it asked for are unused. POWER asks for the ceil(K/4) beats
   of tile 0, then those of tile 1 and so on. EVAL goes round the tiles, the
-  eight summaries first. The unloader passes a request on two cycles after
-  it was made, once the beat is in its buffer, and the unit can use the beat
-  two cycles later. A beat used in one cycle lets the unit ask again in the
-  next.
-* The first beat of tile t is in the unloader's buffer from cycle
-  B_t + s_t, and its later beats follow one a cycle. s_t is -1 for tiles 2
-  to 5 and 0 for the others, which sit one register further out. In POWER,
-  with the beams in groups of up to eight and g_l beams in the last group,
-  B_t = 13 + max(f_t, 1) x (the sum of 2 max(g, R) over the groups) +
-  min(g_l, R). In EVAL, with q = ceil(f_t/2), B_t = 28 + floor((17K + 1)/2)
-  + e_q, where e_q is 0, 1, 3, 4 + K and 7 + 4K for q = 0 to 4.
+  eight summaries first. The unloader passes the requests on in order and
+  one a cycle, each in the second cycle after it was made or, if that is
+  later, in the first cycle in which it can pass that beat on. The unit uses
+  the beats in order, each from the second cycle after it was passed on. A
+  beat used in one cycle lets the unit ask again in the next.
+* The unloader can pass on the first beat of tile t from cycle
+  B_t + s_t - 1, and each later beat of the tile one cycle after the one
+  before. s_t is -1 for tiles 2 to 5 and 0 for the others, which sit one
+  register further out. In POWER, with the beams in groups of up to eight
+  and g_l beams in the last group, B_t = 13 + max(f_t, 1) x (the sum of
+  2 max(g, R) over the groups) + min(g_l, R). In EVAL, with
+  q = ceil(f_t/2), B_t = 28 + floor((17K + 1)/2) + e_q, where e_q is 0, 1,
+  3, 4 + K and 7 + 4K for q = 0 to 4.
 * The unit's multiply-add lane takes one request a cycle and returns the
-  result 7 cycles later. Its divider, the pivot unit's, returns 10 cycles
-  after the request. Divisions start at least 8 cycles apart, with at most
-  two outstanding.
-* POWER takes one cycle for the pass target, then adds one beam a cycle,
-  four a beat, and the first beam of tiles 1 to 7 waits until the lane is
-  empty. Once the lane has drained, the unit judges each beam in two cycles.
-  A beam with b positive normal starts a division when the divider allows,
-  and its result goes to the lane as it comes back. An idle beam sends its
-  zero to the lane.
-* An evaluation sends s2 in ceil(K/2) cycles, takes the eight summary beats
-  and decides in one cycle. With no feed over, or at the cap, it drops the
-  8 ceil(K/4) beats of G one a cycle, and the cap then adds one division,
-  the factor, a wait for the lane to drain and K products. A pass merges the
-  G beats of one group of four beams while the group before is scanned, and
-  the eighth beat of a group waits until that scan is over. The scan takes a
-  cycle for each beam that loads no feed and starts a division for each beam
-  that does. Each division result goes to the lane for the target product,
-  and that product's result goes back in at once, ahead of any other
-  request, for the product with s2. A division that ends while such a
-  product takes the lane is held for one cycle.
+  result 7 cycles later. The lane is empty in a cycle when every result it
+  owes has returned in an earlier cycle. Its divider, the pivot unit's,
+  returns 10 cycles after the request. Divisions start at least 8 cycles
+  apart, with at most two outstanding.
+* POWER issues the pass target in cycle 1. It then spends four cycles on
+  every beat, one for each of the beat's four beam slots, the empty slots of
+  a tile's last beat included, each in a cycle in which it can use the beat,
+  and it uses the beat in the fourth. Tile 0's beats issue nothing to the
+  lane, and each slot of tiles 1 to 7 up to beam K-1 issues one add. The
+  first slot of tiles 1 to 7 also waits for a cycle in which the lane is
+  empty. After the last slot the unit waits for a cycle in which the lane
+  is empty and reads beam 0 in the next. It acts on a beam at the earliest
+  in the cycle after reading it, and reads the next beam in the cycle after
+  acting. A beam with b positive normal acts by starting a division once the
+  divider allows, and the result goes to the lane in the cycle it returns.
+  An idle beam acts by sending its zero to the lane, in a cycle in which no
+  division returns.
+* An evaluation sends s2 in cycles 1 to ceil(K/2) and then uses the eight
+  summary beats, one a cycle as it can. It decides in the cycle after the
+  eighth and goes on in the cycle after that. With no feed over, or at the
+  cap, it drops the 8 ceil(K/4) beats of G in the same way. The cap then
+  starts its division in the cycle after the last drop and issues the
+  factor in the cycle after the division returns. The K products follow one
+  a cycle, from the cycle after the first one after the factor in which the
+  lane is empty.
+* A pass uses the G beats one a cycle as it can, merging those of one
+  group of four beams while the group before is scanned. The scan of a
+  group starts in the cycle after its eighth beat is used, and the eighth
+  beat of a group waits for a cycle after the last scan step of the group
+  before. The scan takes one cycle for each of the group's four beam slots,
+  slots beyond beam K-1 included, and the slot of a beam that loads a feed
+  waits until the divider allows and starts a division. Each division
+  result goes to the lane for the target product in the cycle it returns,
+  and that product's result goes back in the cycle it returns, ahead of any
+  other request, for the product with s2. A division that returns while
+  such a product takes the lane goes to the lane one cycle later.
 * The phase ends 5 edges after the first cycle in which the unit has no work
   left and its lane is empty (done, the sequencer's busy flag, its wait and
-  ISSUE).
+  ISSUE). A pass checks for work in the cycle after its last scan step, so
+  it has none left at the earliest in the cycle after that.
 
 The reference model (``update_cycles``) steps both schedules cycle by cycle
 and gives CYCLES with S = 0 for every case matrix, and tests/cases/gen_cases.py

@@ -333,7 +333,9 @@ since the block's timing and extraction don't depend on where it sits. The
 bump plan is in the block's coordinates and moves with each instance. Each
 unit has its own channel and precoder ports, its own AHB slave (selected by
 its own hsel, with its registers at offsets from that unit's base address),
-its own interrupt and its own two scan chain groups. All four take ``clk``
-and ``hclk`` from the chip. Each unit's ``clk`` pin must receive the clock
-with the arrival that the chip's tree balances to the table in the Clock
-section, and four units draw four times the supply current above.
+its own interrupt and its own two scan chain groups. A unit decodes
+haddr[11:2] only, so it takes a 4 KiB region of the bus, and its base
+address must be a multiple of 4 KiB. All four take ``clk`` and ``hclk``
+from the chip. Each unit's ``clk`` pin must receive the clock with the
+arrival that the chip's tree balances to the table in the Clock section,
+and four units draw four times the supply current above.

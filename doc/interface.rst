@@ -55,7 +55,8 @@ A channel matrix H (K beams by N feeds) is sent feed by feed. Feed n takes
 ceil(K/2) beats, and when K is odd the upper word of the feed's last beat is
 ignored. A matrix is thus N ceil(K/2) beats long, 1,024 beats at 32 x 64. The
 port has no frame marker, so the loader counts beats with the SIZE of the
-start that armed it.
+start that armed it. A source may withdraw ch_valid or change ch_data on any
+edge on which no beat transfers.
 
 The precoder leaves in the same packing: feed n = 0 to N-1, each as
 ceil(K/2) beats of W(n,k), with the upper word 0 when K is odd at the feed's
@@ -75,10 +76,10 @@ Starting updates
 Software writes SIZE, ALPHA, P_BEAM and P_FEED and then sets CTRL.start. The
 start arms the loader with that configuration, the loader takes one matrix,
 and the update runs on it once the previous update has finished its output.
-With CTRL.continuous set, the loader re-arms itself with the same
-configuration after each matrix is copied, so matrices and updates follow
-each other without further writes. Clearing CTRL.continuous stops the
-re-arming, and the matrix already armed still completes.
+The loader re-arms itself with the same configuration at the end of each
+copy while CTRL.continuous is 1, whichever start armed it, so matrices and
+updates follow each other without further writes. Clearing CTRL.continuous
+stops the re-arming, and the matrix already armed still completes.
 
 A start is refused, and STATUS.config_refused is set, unless ALPHA, P_BEAM and
 P_FEED are positive normal FP32 numbers and K and N are from 1 to 64.
@@ -89,17 +90,86 @@ A start is ignored, and STATUS.start_ignored is set, when:
 * the bus side sees the core in reset, or the core reset while the start was
   crossing (the start is then dropped, never run later).
 
+A start with an invalid configuration is refused, whatever the state of the
+loader, the crossing or the core reset.
+
 A start that is accepted always runs exactly once. The bus side copies SIZE,
 ALPHA, P_BEAM and P_FEED into shadow registers at the start write, so writes
 to those registers after the start, even in the next bus cycle, do not reach
 that update. A running update never sees a configuration write.
 
+Software cannot see whether the loader has re-armed, since STATUS.busy is 1
+either way. The copy of an update starts 14 clk cycles after the last
+precoder beat of the update before, or 21 after the last channel beat of its
+own matrix if that is later, and takes COPY = 10 + ceil(K/2) ceil(N/8) clk
+cycles. To end a continuous run after matrix M, clear CTRL.continuous while
+update M-1 runs, after its copy has ended. If that copy starts 14 clk cycles
+after the last beat of update M-2, a write 14 + COPY clk cycles after
+reading STATUS.done of update M-2 is late enough. Cleared after update M-1
+has ended, CTRL.continuous can come too late. A loader that has re-armed
+waits for one more matrix, whose precoder then leaves on the port, or for
+rst_n.
+
+A CTRL write that sets start and clears continuous can reach the core about
+when a copy ends, and the two are taken in either order. If the start comes
+first, the loader is still full, so the start is ignored (start_ignored) and
+the copy then leaves the loader empty. If the copy comes first, a loader
+that has re-armed with the old configuration ignores the start, and an empty
+one takes it.
+
+Starts, results and the core's state cross between hclk and clk through
+two-stage synchronizers. The table gives the largest delay of each
+crossing. Where the change is in a register, the delay runs to the first
+read that returns it. The figures count the register and synchronizer
+stages of the design, with each synchronizer taking a change at the second
+or third edge of its own clock. In the layout every path into a
+synchronizer may add up to one clk period, the bound that the constraints
+set on it, once for each crossing that the table counts.
+
+===================================  ===============================  =========  ===============
+from                                 until                            crossings  at most
+===================================  ===============================  =========  ===============
+the edge that takes the last         STATUS.done, CYCLES, PASSES,     1          4 clk + 4 hclk
+precoder beat                        the flags and irq
+the end of a start write's data      ch_ready rises, the loader       1          6 clk
+phase                                having been empty
+the end of a start write's data      STATUS.start_ignored, for a      2          6 clk + 4 hclk
+phase                                start that the core turns away
+rst_n asserted                       STATUS.start_ignored, for a      2          5 clk + 4 hclk
+                                     start that was still crossing
+the end of a start write's data      the bus side takes the next      4          10 clk + 8 hclk
+phase, for a start that reaches      start
+the core
+a clk edge on which the core         STATUS.busy                      1          1 clk + 4 hclk
+becomes busy or idle (a start arms
+the loader, an update ends with the
+loader empty)
+rst_n asserted                       STATUS.core_reset is 1           1          4 hclk
+rst_n asserted                       STATUS.busy is 0                 2          5 clk + 5 hclk
+rst_n released                       STATUS.core_reset is 0           4          9 clk + 8 hclk
+===================================  ===============================  =========  ===============
+
+The last row assumes that rst_n was low for at least 4 clk + 4 hclk, and a
+shorter pulse adds the difference. The delay is long because each side
+echoes the other's reset through the synchronizers before starts are taken
+again.
+
+STATUS.busy rises at the end of the data phase of a start write that is
+neither refused nor ignored at once, so the read right behind the write
+still returns the old value, and it stays 1 until the core has finished
+with that start. STATUS.done and the fall of STATUS.busy at the end of an
+update cross separately and can be seen one hclk cycle apart, in either
+order. While STATUS.core_reset is 1, STATUS.busy reads 0 once the assertion
+of rst_n has crossed (see the table), since no start is taken until the bus
+side sees the core out of reset.
+
 Registers
 ---------
 
 Offsets are from the unit's base address. Every register is 32 bits wide and
-every access is taken as a word access. Unmapped offsets read 0 and ignore
-writes.
+every access is taken as a word access. The unit decodes haddr[11:2], so the
+map repeats every 4 KiB and the unit takes a 4 KiB region, whose base must
+be a multiple of 4 KiB. Offsets 0x24 to 0xFFC read 0 and ignore writes.
 
 ======  =======  ======  ==========  ===========================================
 offset  name     access  reset       contents
@@ -120,6 +190,8 @@ offset  name     access  reset       contents
 0x20    PASSES   RO      0           bits 2:0, normalization passes of the last
                                      update
 ======  =======  ======  ==========  ===========================================
+
+Bits not listed read 0 and ignore writes.
 
 STATUS:
 
@@ -157,8 +229,11 @@ so that a start that is ignored or refused raises irq as well. It then reads
 STATUS to tell the cases apart and clears the flag that it has handled.
 
 A write takes effect at the end of its data phase, so a read in the next
-transfer returns the new value. A W1C write and a completion that set the
-same bit in the same cycle leave the bit set. The same holds for
+transfer returns the new value. A read returns each register as it stands
+after the edge that ends its address phase, writes and flags of that edge
+included. STATUS.busy and STATUS.core_reset are returned as they stand
+before that edge. A W1C write and a completion that set the same bit in the
+same cycle leave the bit set. The same holds for
 start_ignored and config_refused: a flag set in the cycle of a W1C write of
 that flag stays set, and irq stays 1 if CTRL bit 3 is 1. A refused start, and
 a start ignored because an earlier one is still crossing or the core is in
@@ -179,7 +254,10 @@ rst_n resets the core. Its assertion and release are both synchronized to
 behind them enters reset, so neither port completes a transfer once the
 reset has reached the unit, and nothing at the ports changes between clock
 edges. The update in progress, the armed loader and any partial matrix are
-discarded. After the release ch_ready and pc_valid stay 0 until a new start.
+discarded. A core reset during the output ends the precoder where it
+stands, and the sink must drop that partial precoder, as software tells it,
+since the port has no frame marker. After the release ch_ready and pc_valid
+stay 0 until a new start.
 A source must restart at the first beat of a matrix after a core reset, and
 software should write the start once the source has restarted. The bus side
 keeps its registers, shows STATUS.core_reset and accepts accesses throughout.

@@ -313,7 +313,9 @@ start_k[6:0], start_n[6:0]         out    K and N of that start (1 to 64)
 start_alpha[31:0]                  out    ALPHA of that start
 start_p_beam[31:0]                 out    P_BEAM of that start
 start_p_feed[31:0]                 out    P_FEED of that start
-start_continuous                   out    CTRL.continuous written with it
+start_continuous                   out    CTRL.continuous written with it,
+                                          left open (re-arming follows
+                                          continuous_live)
 start_reply                        in     one-cycle pulse from the sequencer,
                                           at most 4 cycles after start_valid
 start_accepted                     in     with start_reply: 1 accepted,
@@ -580,6 +582,20 @@ NaN                      input-not-finite flag is set
 normalization not done   the uniform cap applies after four passes and the
 after four passes        capped flag is set
 =======================  ===================================================
+
+A channel outside the range given here sets no flag. Squares of X under
+2^-126 flush to zero and their power is not counted, so a beam or a feed
+can then end above its limit. A square is lost only while the sum it
+enters is still zero, so less than N 2^-125 of a beam power b(k) and less
+than 2^-125 of each m(k,n) go uncounted. The beam and feed powers are
+therefore met to within rounding while every b(k) is at least M 2^-101,
+with M the larger of N and K P_BEAM / P_FEED, and P_FEED is at least
+K 2^-102. For a channel whose parts are all of about one size h, b(k) is
+about N h^2 / alpha^2 while N h^2 is small against alpha, and about
+1 / (N h^2) while it is large. With M = N, which holds when P_FEED is at
+least K P_BEAM / N, the powers are met for h from about alpha 2^-50 to
+about 2^50 / N. Beyond either end the parts of X become small enough to
+flush.
 
 Floorplan
 ---------

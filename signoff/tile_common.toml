@@ -26,5 +26,5 @@ names = ["test_mode"]
 reason = "the tile's clock gates take their test enable from scan_en, which is high in every test mode, so test_mode has no reader in the tile; the port stays for a uniform test interface with the top"
 
 [[retimed]]
-registers = ["u_sched.d2_a_neg*", "g_two_lanes.g_lane*.u_lane.u_fma.a_q*"]
-reason = "synthesis moves the sign flip of each lane's A operand (a_raw[31] ^ a_neg in lane_slice) across the scheduler's d2_a_neg registers and the FMA's a_q registers; the equivalence check proves the synthesized netlist equal to the RTL"
+registers = ["u_sched.d2_a_neg*", "g_two_lanes.g_lane[0].u_lane.u_fma.a_q[31]", "g_two_lanes.g_lane[1].u_lane.u_fma.a_q[31]"]
+reason = "synthesis moves the sign flip of each lane's A operand (a_raw[31] ^ a_neg in lane_slice) across the scheduler's d2_a_neg registers and the sign bit a_q[31] of each lane's FMA; bits 30 to 0 of a_q carry no flip and are proved; the project's own equivalence check proves the whole synthesized netlist equal to the RTL"

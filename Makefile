@@ -16,19 +16,21 @@ all: place-tile place-top
 # Every landing: model and unit benches, the sign-off command's function
 # checks, both levels to placement with early sign-off, equivalence and the
 # floorplan check, then both levels through routing and the ECO, the gate on
-# the routed databases and equivalence of the final netlists, and last the
-# functional ECO of release 1.1 on the routed top with its gate and
-# equivalence
+# the routed databases and equivalence of the final netlists, then the
+# functional ECO of release 1.1 on the routed top and the reset ECO on that,
+# with the gate and equivalence of the result
 ci: ci-function-top ci-function-tile ci-flow
 	@echo "ci: every stage passed"
 
 # Parts of CI that share no outputs, so .ci/run starts them side by side
 .PHONY: ci-function-top ci-function-tile ci-flow
-ci-function-top: test-model test-units test-units-eco test-units-g125 bench-top bench-pivot-loop
+ci-function-top: test-model test-units test-units-eco test-units-g125 bench-top bench-pivot-loop \
+  check-reset-assertion check-reset-assertion-fails
 ci-function-tile: bench-tile
 ci-flow: synth-tile place-tile synth-top place-top early equivalence check-floorplan check-floorplan-fails \
   eco-tile handoff eco-top check-routed check-routed-fails equivalence-final \
-  eco-top-eco check-routed-eco equivalence-final-eco early-g125 lef-check-g125-fails
+  eco-top-eco eco-top-reset check-routed-reset equivalence-final-reset \
+  early-g125 lef-check-g125-fails
 
 # Reference model and FP32 primitives
 test-model:
@@ -48,20 +50,20 @@ test-units-eco: eco-sources
 	$(ECO_SRC)/tb/top/run_bus_side.sh
 
 # The testbench, its mutants and its coverage through the sign-off command,
-# at both levels. The top's is release 1.1's, on the patched sources.
+# at both levels. The top's runs on the reset ECO's patched sources.
 BENCH_CHECKS = lock,design,bench,mutants,coverage
 .PHONY: bench-top bench-tile
 bench: bench-top bench-tile
-bench-top: eco-sources
-	signoff run signoff/top_eco.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top_eco.bench -j $(THREADS)
+bench-top: reset-sources
+	signoff run signoff/top_reset.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/top_reset.bench -j $(THREADS)
 bench-tile:
 	signoff run signoff/tile.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/tile.bench -j $(THREADS)
 
 # The bench's runs again under a wrapper that times the pivot loop, which
 # sign-off's bench may not do since the wrapper looks inside the design
 .PHONY: bench-pivot-loop
-bench-pivot-loop: eco-sources
-	@DESIGN=designs/top_eco.json $(call bench_runs,pivot_loop)
+bench-pivot-loop: reset-sources
+	@DESIGN=designs/top_reset.json $(call bench_runs,pivot_loop)
 
 # Sources. RTL names the folder of the design's own units (fp, tile, top).
 RTL ?= rtl
@@ -160,6 +162,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 -include flow/checks.mk
 -include flow/release.mk
 -include flow/eco.mk
+-include flow/eco_reset.mk
 -include flow/g125.mk
 -include flow/mutants.mk
 

@@ -60,8 +60,11 @@ set ahb_in [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*
 set_input_delay {*}$bus_arrival -max 1000 $ahb_in
 set_input_delay {*}$bus_arrival -min 0 $ahb_in
 
-# The fabric releases hresetn on an hclk edge, as AHB-Lite requires, so it
-# is timed like the other AHB inputs
+# The fabric releases hresetn on an hclk edge, as AHB-Lite requires, so its
+# release is timed like the other AHB inputs. Its assertion may come at any
+# time and is not timed: it reaches the bus side's registers only after the
+# register bus_reset_seen_n has taken it on an hclk edge, and has the rest
+# of that cycle to settle.
 set_input_delay {*}$bus_arrival -max 1000 [get_ports hresetn]
 set_input_delay {*}$bus_arrival -min 0 [get_ports hresetn]
 set ahb_out [get_ports {hreadyout hrdata[*] hresp irq}]

@@ -262,15 +262,22 @@ A source must restart at the first beat of a matrix after a core reset, and
 software should write the start once the source has restarted. The bus side
 keeps its registers, shows STATUS.core_reset and accepts accesses throughout.
 
-hresetn resets the bus side. It may be asserted at any time, but it must be
-released on a rising edge of hclk, as AHB-Lite requires, because the bus side
-takes it as a synchronous reset. Every register returns to its reset value except
-the shadow registers, which only an accepted start loads. While the bus side
-is in reset, hreadyout stays 1 and no transfer is taken. The core finishes the
-current update with the configuration it captured at its start. The reset
-clears CTRL.continuous, which reaches the core as a synchronized level, so a
-continuous run ends after the matrix already armed. A completion while the bus side is in reset is not
-recorded. The first transfer after hresetn is released is taken normally.
+hresetn resets the bus side. It may be asserted at any time, and it must be
+released on a rising edge of hclk, as AHB-Lite requires. The assertion is
+first taken into hclk by a register, so the bus side takes its reset values
+on the second rising edge of hclk after hresetn falls, or on the third when
+the fall comes too close to the first, and works normally until then. A
+start whose data phase ends before that edge is handled as usual, with its
+whole configuration, and no start is launched from that edge on. hresetn must
+stay low over at least three rising edges of hclk, and once released it must
+stay high over one rising edge before it falls again. Every register returns
+to its reset value except the shadow registers, which only an accepted start
+loads. While the bus side is in reset, hreadyout stays 1 and no transfer is
+taken. The core finishes the current update with the configuration it
+captured at its start. The reset clears CTRL.continuous, which reaches the
+core as a synchronized level, so a continuous run ends after the matrix
+already armed. A completion while the bus side is in reset is not recorded.
+The first transfer after hresetn is released is taken normally.
 
 Either reset returns its half of the start handshake to idle, and each half
 sees the other's reset through a synchronizer, so a reset on one side never

@@ -107,3 +107,21 @@ lef-check-g125-fails: $(HANDOFF)/views.done
 .PHONY: routed-image-g125
 routed-image-g125: gds-g125
 	$(PYTHON_EXE) scripts/routed_image.py --gds $(G125)/top/final.gds --top rzfp_top --out doc/top_routed_g125.png
+
+# The reset ECO (flow/eco_reset.mk) on the grade's routed top: its sources
+# are the grade's, and its start is the grade's final top
+G125_RESET = RESET_BASE=$(G125_SRC) RESET_START=$(G125)/top RESET_CONFIG=signoff/top_g125_reset.toml
+.PHONY: gds-g125-reset signoff-g125-reset release-g125-reset release-check-g125-reset release-check-fails-g125-reset
+gds-g125-reset: g125-sources
+	+@$(call g125,$(G125)/top_reset/final.gds $(G125)/top_reset/handoff/views.done $(G125_RESET))
+signoff-g125-reset: g125-sources
+	+@$(call g125,signoff-reset $(G125_RESET))
+
+# The grade's package after the ECO, from its own build folder
+G125_RESET_PACKAGE = PACKAGE_BUILD=$(G125)/reset_view PACKAGE_LINKS=$(G125)/reset_view/.links
+release-g125-reset: g125-sources
+	+@$(call g125,release $(G125_RESET) $(G125_RESET_PACKAGE))
+release-check-g125-reset:
+	+@$(call g125,release-check $(G125_RESET) $(G125_RESET_PACKAGE))
+release-check-fails-g125-reset:
+	+@$(call g125,release-check-fails $(G125_RESET) $(G125_RESET_PACKAGE))

@@ -5,8 +5,9 @@
 
 RELEASE = $(BUILD)/release
 RELEASE_SDC = $(BUILD)/release_sdc
-# Release 1.1's levels: the released tile and the ECO's top (flow/eco.mk)
-PACKAGE_BUILD = $(BUILD)/eco_view
+# Release 1.3's levels at 909 ps: the released tile and the reset ECO's top
+# (flow/eco_reset.mk)
+PACKAGE_BUILD = $(BUILD)/reset_view
 PACKAGE_LINKS = $(PACKAGE_BUILD)/.links
 .PHONY: release release-sdc release-sdc-check release-sdc-check-fails release-check release-check-fails
 

@@ -21,7 +21,7 @@ lib = { slow = "$tile_views/rzfp_tile_SS.lib", typical = "$tile_views/rzfp_tile_
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is asynchronous to both clocks; it reaches only the clk reset synchronizer u_core_reset and the hclk synchronizer u_sync.u_core_released_sync. hresetn is released on an hclk edge and is timed as an AHB input"
+reason = "the core reset is asynchronous to both clocks; it reaches only the clk reset synchronizer u_core_reset and the hclk synchronizer u_sync.u_core_released_sync. hresetn is released on an hclk edge and its release is timed as an AHB input; its assertion may come at any time and reaches the bus side only after the register bus_reset_seen_n has taken it on an hclk edge, so a fall in that edge's setup window has the rest of the cycle to settle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +81,8 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The fabric releases hresetn on an hclk edge, so it keeps an AHB input's budget
+# The fabric releases hresetn on an hclk edge, so its release keeps an AHB
+# input's budget; its assertion passes through bus_reset_seen_n
 [[timing.port]]
 name = ["hresetn"]
 input_ns = [0.0, 1.0]

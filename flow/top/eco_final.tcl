@@ -5,6 +5,9 @@ source flow/top/setup.tcl
 source flow/common/routing.tcl
 
 set build $::env(BUILD)/top_eco
+if {[info exists ::env(ECO_BUILD)]} {
+  set build $::env(ECO_BUILD)
+}
 
 read_db $build/patch.odb
 set_dont_use $dont_use

@@ -104,16 +104,23 @@ $(TOP_RESET_FINAL_RC): $(TOP_RESET)/final_rc.hash
 	  > $(TOP_RESET)/final_rc.log 2>&1 || { tail -20 $(TOP_RESET)/final_rc.log; exit 1; }
 	@test -s $@
 
-# hresetn's fall may reach no register but its synchronizer, proved on the
-# changed RTL; the same proof must fail on the sources before the change
+# hresetn's fall may reach no register but the one that takes it into hclk,
+# proved on the changed RTL. The same proof must fail on the sources before
+# the change, and on the changed RTL with that register stuck at 0 in the
+# OR, a mutant that sign-off's bench does not catch.
 RESET_CHECK = $(BUILD)/checks/reset_assertion
 check-reset-assertion: $(RESET_SRC)/applied
 	@python3 scripts/check_reset_assertion.py --rtl $(RESET_SRC)/rtl --icg-model tb/models/ICGx1_ASAP7_75t_R.sv \
 	  --out $(RESET_CHECK)/changed
-check-reset-assertion-fails: $(RESET_BASE)/applied
+check-reset-assertion-fails: $(RESET_BASE)/applied $(RESET_SRC)/applied
 	@mkdir -p $(RESET_CHECK)
 	@$(call must_fail,check_reset_assertion,python3 scripts/check_reset_assertion.py --rtl $(RESET_BASE)/rtl \
 	  --icg-model tb/models/ICGx1_ASAP7_75t_R.sv --out $(RESET_CHECK)/before,$(RESET_CHECK)/before.log,^differs: u_sync.launch_k.d)
+	@rm -rf $(RESET_CHECK)/stuck_rtl && cp -a $(RESET_SRC)/rtl $(RESET_CHECK)/stuck_rtl
+	@sed -i -f tests/cases/reset_assertion/seen_stuck_low.sed $(RESET_CHECK)/stuck_rtl/top/rzfp_top.sv
+	@! cmp -s $(RESET_SRC)/rtl/top/rzfp_top.sv $(RESET_CHECK)/stuck_rtl/top/rzfp_top.sv || { echo "no OR found to break"; exit 1; }
+	@$(call must_fail,check_reset_assertion,python3 scripts/check_reset_assertion.py --rtl $(RESET_CHECK)/stuck_rtl \
+	  --icg-model tb/models/ICGx1_ASAP7_75t_R.sv --out $(RESET_CHECK)/stuck,$(RESET_CHECK)/stuck.log,^differs: u_sync.launch_k.d)
 
 # The project's own checks on the grade's final levels
 .PHONY: checks-reset flat-timing-signoff-reset clock-figures-reset check-routed-reset equivalence-final-reset signoff-reset

@@ -67,7 +67,7 @@ top-eco,max_delays_ns,10.909
 top-eco,period_ns,0.909
 top-eco,power_mw,548.703
 top-eco,setup_slack_ns,0.042193
-top-eco,synth_cells,37939
+top-eco,synth_cells,37106
 top-eco,timed_endpoints,68528
 top-eco,update_lane_cycles,558304
 top-eco,wire_length_um,804503
@@ -86,7 +86,7 @@ top-g125,max_delays_ns,10.8
 top-g125,period_ns,0.8
 top-g125,power_mw,607.853
 top-g125,setup_slack_ns,0.01776
-top-g125,synth_cells,37085
+top-g125,synth_cells,38220
 top-g125,timed_endpoints,68528
 top-g125,update_lane_cycles,558304
 top-g125,wire_length_um,852099

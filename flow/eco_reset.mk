@@ -177,7 +177,8 @@ signoff-reset:
 # release 1.1 at 909 ps and release 1.2 at 800 ps (sums of builds with eight
 # threads). The tops' abstracts must equal release 1.1's in outline and pins.
 .PHONY: reset-start-check lef-check-reset signoff-grades release-grades release-check-grades release-check-fails-grades
-reset-start-check: $(TILE)/final.gds $(TOP_ECO)/final.gds
+reset-start-check: $(TILE)/final.gds $(TOP_ECO)/final.gds g125-sources
+	+@$(call g125,$(G125)/tile/final.gds $(G125)/top/final.gds)
 	@cd $(BUILD) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256 $(CURDIR)/eco_reset/release-1.2.sha256
 
 RESET_LEF_PAIRS = $(HANDOFF)/rzfp_tile.lef:$(G125)/tile/handoff/rzfp_tile.lef \

@@ -138,8 +138,13 @@ then pass on both grades' tiles::
 
 The 84 points are the s1_product registers of both lanes' FMA (42 each),
 which the prover leaves undecided.
-The run with the old entry was not repeated, so its count of proved
-registers is not given here.
+
+The same rtl check with the old entry, on the same 800 ps tile, gave the
+same counts (6647 of 6731 registers proved, the same 84 points on random
+runs), so this version of the sign-off command proved bits 30 to 0 of a_q
+even while the entry named them. The entry now states only what its reason
+covers, and the proof no longer rests on the command's matching for those
+bits.
 
 What was not run
 ----------------

@@ -47,3 +47,7 @@ r26-tile-g125-record,2026-12-23,tile,sign-off record of the 1.25 GHz grade (800 
 r26-top-g125-record,2026-12-23,top,sign-off record of the 1.25 GHz grade (800 ps),17.8 (SS),0.0,7.06 (FF),0,0,52019,9853.4
 r27-tile-release,2026-12-23,tile,sign-off of the 1.25 GHz grade with release bars (release 1.2; make signoff-g125; clean checkout),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
 r27-top-release,2026-12-23,top,sign-off of the 1.25 GHz grade with release bars (release 1.2; make signoff-g125; clean checkout),17.8 (SS),0.0,7.06 (FF),0,0,52019,9853.4
+r29-tile-release,2026-12-23,tile,sign-off with release bars (release 1.3; make signoff-grades; clean checkout),27.8 (SS),0.0,7.85 (FF),0,0,39057,5765.0
+r29-top-release,2026-12-23,top,sign-off of the reset ECO's top at 909 ps with release bars (release 1.3; make signoff-grades; clean checkout),42.2 (SS),0.0,7.05 (FF),0,0,51381,9585.1
+r29-tile-g125-release,2026-12-23,tile,sign-off of the 1.25 GHz grade with release bars (release 1.3; make signoff-grades; clean checkout),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
+r29-top-g125-release,2026-12-23,top,sign-off of the reset ECO's top at 800 ps with release bars (release 1.3; make signoff-grades; clean checkout),17.8 (SS),0.0,7.06 (FF),0,0,52022,9853.9

@@ -8,8 +8,7 @@ per-beam power normalization that keeps every feed under its limit. It is
 built in ASAP7 as eight identical hardened tiles, each with two FP32 FMA
 lanes and ten SRAMs, around a top spine that holds the loader, the pivot and
 normalization units, the sequencer and an AHB-Lite slave, in two speed
-grades with one footprint: 1.1 GHz (release 1.1) and 1.25 GHz (release
-1.2).
+grades with one footprint: 1.1 GHz and 1.25 GHz, both at release 1.3.
 
 ![Routed top level: eight tiles around the spine, the monitor keep-out in black](doc/top_routed.png)
 
@@ -20,6 +19,7 @@ grades with one footprint: 1.1 GHz (release 1.1) and 1.25 GHz (release
 | 1.0 | 4a64543 | runs/r22-release.rst | doc/release-1.0.rst |
 | 1.1 | 054de68 | runs/r24-release-1.1.rst | doc/release-1.1.rst |
 | 1.2 | 87cbbcf | runs/r27-release-1.2.rst | doc/release-1.2.rst |
+| 1.3 | e77fad7 | runs/r29-release-1.3.rst | doc/release-1.3.rst |
 
 Each release is named by its commit, and the repository holds no tags.
 Release 1.1 adds CTRL bit 3, which raises irq while a start is ignored or
@@ -61,12 +61,32 @@ release 1.1's pin by pin, and gathers the grade's package and reads it back
 Both of the grade's levels give **SIGNOFF PASS** at 800 ps with the release
 bars and the locked bench (tile-g125 and top-g125).
 
+Release 1.3 mends the bus reset in both grades: a fall of hresetn now
+reaches the bus side only after one register has taken it on an hclk edge,
+so a start written as the reset falls is launched with its whole
+configuration or not at all (runs/r28-reset-eco.rst). Each grade's top
+takes the change as a functional ECO on its released routed database,
+release 1.1's at 909 ps and release 1.2's at 800 ps, and the tiles are
+those releases' own. A clean checkout of commit e77fad7 was rebuilt with an
+empty build folder by one command line, which builds both grades side by
+side, checks the ECOs' starts against the released sums, signs off all four
+levels with the release bars and the project's own checks, and gathers and
+reads back both packages (runs/r29-release-1.3.rst):
+
+    make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release; make release-grades THREADS=8; make release-check-fails-grades THREADS=8
+
+Every level of both grades gives **SIGNOFF PASS** with the release bars,
+the ECOs' [frozen] and equivalence checks included (tile, top-eco,
+tile-g125, top-g125), and signoff/pending is empty. The tiles, and the
+tops but for three cells each, are releases 1.1's and 1.2's layouts. The
+README's pictures show those releases' routed tops.
+
 ## Targets and results
 
-The 1.1 GHz column comes from release 1.1's run, r24-release-1.1, on the
-layouts of commit 054de68, and the 1.25 GHz column from release 1.2's run,
-r27-release-1.2, on those of commit 87cbbcf, unless the last column names
-another run. The grade's targets are the specification's at 800 ps (the
+Both columns come from release 1.3's run, r29-release-1.3, on the layouts
+of commit 8669dc2, unless the last column names another run. Release 1.3's
+tops are release 1.1's and release 1.2's with three cells added, and r24
+and r27 give the figures of those releases. The grade's targets are the specification's at 800 ps (the
 plan, section The 1.25 GHz grade). Figures that rest on the SRAMs or on the
 tiles' power use their typical-only views and are estimates.
 
@@ -77,27 +97,28 @@ tiles' power use their typical-only views and are estimates.
 | pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot (529 pivots) | 13 on every pivot (550 pivots) | r20, r27 |
 | bit-exact precoder on every bench case | every word | top 11 of 11 runs, tile 10 of 10; gate level 22 of 22 and 20 of 20 | top 11 of 11, tile 11 of 11; gate level 22 of 22 at both | r24, r27 |
 | start-error interrupt (release 1.1) | as the interface description | run irq_errors and the bus-side unit bench pass; six start-error cases caught (`make mutants-start-error`) | run irq_errors passes | r23, r24, r27 |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r24, r27 |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | tile 93.3% / 75.0%, top 90.0% / 85.0% | r24, r27 |
+| hresetn's fall taken into hclk (release 1.3) | the interface, section Resets | proof passes; fails on the sources before the patch and on sign-off's surviving mutant of it | the same | r28, r29 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r29 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r29 |
 | outline and pins | 1.1: fixed at RTL freeze; 1.2: release 1.1's | tile 146 x 113.6 um, die 624 x 293.2 um, 10 um channels | equal to release 1.1's, every pin (552 tile, 418 top) | r15, r27 |
-| utilization, tile | 62% at RTL freeze | 62.1% routed | 62.5% routed | r24, r27 |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | tile +18.2 ps, top +17.8 ps | r24, r27 |
-| period at zero setup slack | | tile 881 ps, top 867 ps | tile 782 ps, top 782 ps | r24, r27 |
-| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | tile +5.37 ps, top +7.06 ps | r24, r27 |
+| utilization, tile | 62% at RTL freeze | 62.1% routed | 62.5% routed | r29 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | tile +18.2 ps, top +17.8 ps | r29 |
+| period at zero setup slack | | tile 881 ps, top 867 ps | tile 782 ps, top 782 ps | r29 |
+| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | tile +5.37 ps, top +7.06 ps | r29 |
 | flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | setup +15.2 ps at SS, hold +5.4 ps at FF; the top's port paths reported apart | r24, r27 |
 | ring-link hold at FF, worst link, flat | at least 0 | +100.7 ps (tile 1 to 2) | +91.2 ps (tile 1 to 2) | r24, r27 |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | in every SDC | constraints/ |
 | root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | 519.0 ps (routed, flat) | r24, r27 |
 | tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | 19.9 / 16.5 ps from the H-tree script alone | r24, r27 |
 | skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | 30.6 / 50.5 ps (routed, flat) | r24, r27 |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | 3.9% tile, 4.4% top | r24, r27 |
-| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | 22.0% tile, 16.3% top | r24, r27 |
-| cell area | | 5,765.0 um2 tile, 9,584.6 um2 top | 5,826.0 um2 tile, 9,853.4 um2 top | r24, r27 |
-| power at the grade's clock (estimate) | | 67.0 mW tile, 548.7 mW top | 74.2 mW tile, 607.9 mW top | r24, r27 |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top VDD 1.36% / VSS 1.20% (estimates) | tile 0.53%, top 1.51% on the worse rail (estimates) | r24, r27 |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | pass, pass, 0 at both levels | r24, r27 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, with the release bars | SIGNOFF PASS at both levels, with the release bars | r24, r27 |
-| CI from a clean clone | 30 minutes | 25 minutes | 34 minutes, beside the release run | r24, r27 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | 3.9% tile, 4.4% top | r29 |
+| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | 22.0% tile, 16.3% top | r29 |
+| cell area | | 5,765.0 um2 tile, 9,585.1 um2 top | 5,826.0 um2 tile, 9,853.9 um2 top | r29 |
+| power at the grade's clock (estimate) | | 67.0 mW tile, 548.7 mW top | 74.2 mW tile, 607.9 mW top | r29 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top 1.36% on the worse rail (estimates) | tile 0.53%, top 1.51% on the worse rail (estimates) | r29 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | pass, pass, 0 at both levels | r29 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (tile, top-eco), with the release bars | SIGNOFF PASS at both levels (tile-g125, top-g125), with the release bars | r29 |
+| CI from a clean clone | 30 minutes | 43 minutes on commit 8dd4f73, beside a release run; not timed alone | the same run | README, section Using the repository |
 
 ## RTL freeze
 
@@ -129,6 +150,15 @@ loaded on every take, which changes nothing at the port or in any cycle
 count, so the specification, interface, model and test cases stay release
 1.1's.
 
+Release 1.3 changes the RTL of both grades in one more place, as the patch
+eco_reset/01-bus-reset-assertion.patch on each grade's sources. The reason
+is a reading of the interface and of AMBA 3 AHB-Lite, section Reset:
+hresetn may be asserted at any time, but its fall reached the start launch,
+start_request and the 110 unreset shadow registers directly. rzfp_top now
+samples hresetn in bus_reset_seen_n and resets the bus side with
+``hresetn | bus_reset_seen_n | test_mode``, and the project's proof
+(``make check-reset-assertion``) fails on the sources before the patch.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and design review documents, the
@@ -152,6 +182,12 @@ grade's flow, constraints and sign-off configurations in their own build
 folder, its RTL patch, both levels at SIGNOFF PASS at 800 ps with the
 release bars, the comparison of both abstracts with release 1.1's, release
 1.1 rebuilt against its sums, the grade's package, and release 1.2 from one
+clean rebuild. For release 1.3 also: the bus reset's fall taken into hclk
+in both grades, with the project's proof that fails before the change and
+on sign-off's surviving mutant of it, the reset ECO on both grades' routed
+tops with its [frozen] sections, the tile's [[retimed]] entry cut to the
+moved sign bits, the specification's Update cycles section stated to the
+edge and the interface's open outcomes stated, and release 1.3 from one
 clean rebuild.
 
 The tap spread is met by the H-tree script alone, since the corridor of
@@ -159,6 +195,19 @@ r22. The ECO left the tree as it was, but for the new register on a leaf
 net of the bus side.
 
 Nothing is pending. These weaknesses stand with the pass:
+
+- Release 1.3's command line exited with status 2: every level passed
+  sign-off, but the check of the ECOs' starts found no GDS of release 1.2's
+  top, which nothing in the command line had streamed. It was streamed and
+  checked in the same build folder afterwards (r29), and
+  `make reset-start-check` now builds it first (commit 0fe3186).
+
+- The sign-off command's bench does not catch the new reset register stuck
+  at 0 in the OR (survivor 28 of the top's mutants), since it drives
+  hresetn clear of the edges. The project's proof catches it
+  (`make check-reset-assertion-fails`). No simulation covers a fall inside
+  a setup window, and none drives hresetn at the interface's minimum
+  widths (three rising edges low, one high).
 
 - The 1.25 GHz grade's margins are thinner. Its hold repair keeps release
   1.1's aims (5 ps at the tile's global route, 7 ps in the top's ECO
@@ -178,14 +227,16 @@ Nothing is pending. These weaknesses stand with the pass:
 - Hold margins are thin by design. The tile's hold repair keeps a 5 ps
   margin and the top's ECO pads every end to 7 ps, and sign-off reads
   +7.85 ps and +7.05 ps at FF.
-- Of the 14 surviving mutants (7 at the tile, 7 at the top), 13 are judged
-  unreachable by reasoning, with hand-made copies of them simulated but not
-  proved (r17, and r23 for the top's survivor 3, new to its draw with
-  release 1.1). The top's survivor 100 is undecided, since the mutant as
-  described is caught by every run. The top's configuration doubles every
-  tool's time-out, because in r17 a survivor that decided the mutant bar
-  took the prover about 80 s. The top's mutant figure is 86.7%, one mutant
-  above the bar.
+- Of release 1.1's 14 surviving mutants (7 at the tile, 7 at the top), 13
+  were judged unreachable by reasoning, with hand-made copies of them
+  simulated but not proved (r17, and r23 for the top's survivor 3), and the
+  top's survivor 100 of that draw was undecided. With release 1.3's RTL the
+  top's draw changed at both grades and leaves survivors 7, 21, 24, 28, 92,
+  100 and 104. Survivor 28 is the new reset line's, which the project's
+  proof catches; the others were not examined again for this draw. The
+  top's configuration doubles every tool's time-out, because in r17 a
+  survivor that decided the mutant bar took the prover about 80 s. The
+  top's mutant figure is 86.7% at both grades, one mutant above the bar.
 - The top bench cannot time a W1C of STATUS.start_ignored into the cycle of
   a start reply through the crossing, so a mutant in which the W1C wins
   passes it. The bus-side unit bench catches that mutant (r23).
@@ -213,6 +264,10 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make routed-images` | the pictures of both routed levels of release 1.0 in doc/; `make routed-image-top-eco` draws release 1.1's top |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
+| `make signoff-grades` | release 1.3's whole sign-off: both grades built side by side, then for each grade the sign-off command on the tile and on the reset ECO's top, the project's own checks and the reset proof with its failing cases (`make signoff-reset`, `make signoff-g125-reset`), the ECOs' starts against releases 1.1 and 1.2's sums (`make reset-start-check`) and the tops' abstracts against release 1.1's (`make lef-check-reset`); `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make release-grades release-check-fails-grades` | release 1.3's two packages (build/release, build/g125/release) with their read-back, and the read-back and SDC check on damaged copies |
+| `make gds-reset gds-g125-reset` | the reset ECO on each grade's routed top (build/top_reset, build/g125/top_reset) with GDS and hand-off views |
+| `make check-reset-assertion check-reset-assertion-fails` | the proof that hresetn's fall reaches no register but bus_reset_seen_n, on the patched sources, and its failure on the sources before the patch and on the patch with that register stuck at 0 |
 | `make signoff` | release 1.1's whole sign-off: the tile and release 1.0's top rebuilt to GDS and checked against 1.0's sha256 sums, the ECO on the top, then the sign-off command on the tile and on the ECO's top and the project's own checks on both final levels, the flat timing summary on sign-off's parasitics included; `SIGNOFF_FLAGS=--release` adds the command's release bars |
 | `make signoff-1.0` | release 1.0's whole sign-off, as it ran in r22-release |
 | `make eco-sources` | the patched copy of the sources in build/eco_src (eco/*.patch on rtl, tb, tools, model and tests) |
@@ -221,12 +276,12 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make eco-top-eco gds-top-eco handoff-top-eco` | the ECO's timing round on sign-off's extraction of the patch, its GDS and its hand-off views |
 | `make eco-start-check` | both levels' GDS against release 1.0's sha256 sums (eco/start.sha256) |
 | `make checks-eco check-routed-eco clock-figures-eco flat-timing-signoff-eco equivalence-final-eco` | the project's own checks, the routed gate, the clock figures, the flat timing summary and the final netlist's equivalence on release 1.1's levels (build/eco_view) |
-| `make release` | the hand-off package of release 1.1 in build/release/, from the final databases, with MANIFEST.sha256, after the standalone SDC's timing check, then its read-back |
+| `make release` | the hand-off package of release 1.3's 909 ps levels in build/release/, from the final databases, with MANIFEST.sha256, after the standalone SDC's timing check, then its read-back |
 | `make release-sdc-check` | the package's standalone SDC of each level, mode and corner, timed against the project's SDC in sessions without the helper (build/release_sdc/LEVEL/sdc_check.rpt) |
 | `make release-check` | the read-back alone (`scripts/check_release.py`): every LEF and Liberty pin against the netlist's ports, every SDC standing alone, and the manifest against the files |
 | `make release-check-fails` | the SDC check on a standalone SDC without its reference pin, and the read-back on three damaged copies of the package (a pin cut from the tile's LEF, a byte added to the top's GDS, the helper put back into an SDC), each of which must fail |
 | `make flat-timing-signoff` | release 1.0's flat timing summary, build/checks/flat_signoff/summary.rpt, on sign-off's extraction of both final layouts |
-| `make bench-pivot-loop` | the bench's eleven runs of release 1.1 under the wrapper that times the pivot loop |
+| `make bench-pivot-loop` | the bench's eleven runs of release 1.3 at 909 ps under the wrapper that times the pivot loop |
 | `make checks` | the project's own checks (unknown outputs, scan shift, flat timing, shares) |
 | `make counts` | cells by unit at both lane counts |
 | `make mutants-start-error` | the five start-error mutants and release 1.0's RTL, each of which must fail the bench named for it, after the unchanged copy passes both |
@@ -238,9 +293,10 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make test-units-g125 bench-pivot-loop-g125` | the unloader's unit bench and the bench under the pivot-loop wrapper on the grade's sources |
 
 CI runs the model and unit benches (the bus side's on release 1.1's
-patched sources too), the bench's runs under the pivot-loop wrapper, and
-the sign-off command's lock, design, bench, mutants and coverage checks at
-both levels, the top's on release 1.1's sources. It then builds
+patched sources too), the bench's runs under the pivot-loop wrapper, the
+reset proof with its failing cases, and the sign-off command's lock,
+design, bench, mutants and coverage checks at both levels, the top's on
+the reset ECO's sources. It then builds
 both levels through placement, with early sign-off and the floorplan check
 on the placed DEF, and on through the clock trees, routing, the ECO and the
 tile's hand-off views, on which the top is routed. The gate
@@ -259,9 +315,10 @@ check and the gate also run in CI on inputs broken on purpose and must fail
 there (`check-floorplan-fails`, `check-routed-fails`), and the gate must
 name every fault planted in its input. Last, CI builds release 1.1's ECO on
 the routed top it has just built (the changed cones, the patch, sign-off's
-extraction of it and the timing round), runs the gate on the ECO's top and
-proves its final netlist equal to the changed RTL, so that a change that
-breaks the start or the ECO fails there. The start's GDS is compared with
+extraction of it and the timing round), then the reset ECO on that
+result, and runs the gate on the reset ECO's top and
+proves its final netlist equal to the RTL of release 1.3, so that a change
+that breaks the start or an ECO fails there. The start's GDS is compared with
 release 1.0's sha256 sums only by `make signoff`, because the sums were
 taken from builds with eight threads and CI builds with three. For the
 1.25 GHz grade CI runs the unloader's unit bench on the grade's sources and
@@ -301,6 +358,12 @@ added, passed in 34 minutes (function-tile 11, function-top 32, flow 34)
 while release 1.2's run used eight threads of the same machine (r27); it
 was not timed alone.
 
+A clean clone of commit 8dd4f73, with the reset proof and the reset ECO
+added, passed in 43 minutes (function-tile 10, function-top 31, flow 43)
+while release 1.3's first release run used eight threads of the same
+machine; it was not timed alone. Commits after it change only documents
+and runs/signoff.csv.
+
 A clean clone of commit 4a64543 (release 1.0) took 21 minutes on an idle
 machine, with 10 minutes for the tile's part and 15 for the flow.
 With four threads and the parts one after another, CI on commit 12006db
@@ -320,7 +383,7 @@ build/ holds every result and can be a link to a folder elsewhere.
 - doc/tile.rst: the tile's design
 - doc/integration.rst: the integration notes, what the chip team needs
   from each view and what the chip must keep
-- doc/release-1.0.rst, doc/release-1.1.rst, doc/release-1.2.rst: the
-  release notes
+- doc/release-1.0.rst, doc/release-1.1.rst, doc/release-1.2.rst,
+  doc/release-1.3.rst: the release notes
 - runs/: the run table and a record of each run that decided something
 - model/report.txt: FP32 accuracy and normalization pass counts

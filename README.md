@@ -19,7 +19,7 @@ grades with one footprint: 1.1 GHz and 1.25 GHz, both at release 1.3.
 | 1.0 | 4a64543 | runs/r22-release.rst | doc/release-1.0.rst |
 | 1.1 | 054de68 | runs/r24-release-1.1.rst | doc/release-1.1.rst |
 | 1.2 | 87cbbcf | runs/r27-release-1.2.rst | doc/release-1.2.rst |
-| 1.3 | e77fad7 | runs/r29-release-1.3.rst | doc/release-1.3.rst |
+| 1.3 | 8669dc2 | runs/r29-release-1.3.rst | doc/release-1.3.rst |
 
 Each release is named by its commit, and the repository holds no tags.
 Release 1.1 adds CTRL bit 3, which raises irq while a start is ignored or
@@ -67,7 +67,7 @@ so a start written as the reset falls is launched with its whole
 configuration or not at all (runs/r28-reset-eco.rst). Each grade's top
 takes the change as a functional ECO on its released routed database,
 release 1.1's at 909 ps and release 1.2's at 800 ps, and the tiles are
-those releases' own. A clean checkout of commit e77fad7 was rebuilt with an
+those releases' own. A clean checkout of commit 8669dc2 was rebuilt with an
 empty build folder by one command line, which builds both grades side by
 side, checks the ECOs' starts against the released sums, signs off all four
 levels with the release bars and the project's own checks, and gathers and

@@ -18,7 +18,7 @@ Build and sign-off
 A clean checkout of commit 8669dc2 was rebuilt with an empty build folder
 by one command line (runs/r29-release-1.3.rst)::
 
-  make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release; make release-grades THREADS=8; make release-check-fails-grades THREADS=8
+  make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release && make release-grades THREADS=8 && make release-check-fails-grades THREADS=8
 
 Every level of both grades passed the sign-off command's whole run with the
 release bars and the locked bench, the tops' [frozen] and equivalence

@@ -176,6 +176,8 @@ signoff-reset:
 # only). Each ECO's start must be the released layout, byte for byte:
 # release 1.1 at 909 ps and release 1.2 at 800 ps (sums of builds with eight
 # threads). The tops' abstracts must equal release 1.1's in outline and pins.
+# Each of these checks builds every file that it reads, the 800 ps grade's
+# through its own variables, so that it runs alone from an empty build folder.
 .PHONY: reset-start-check lef-check-reset signoff-grades release-grades release-check-grades release-check-fails-grades
 reset-start-check: $(TILE)/final.gds $(TOP_ECO)/final.gds g125-sources
 	+@$(call g125,$(G125)/tile/final.gds $(G125)/top/final.gds)
@@ -184,7 +186,8 @@ reset-start-check: $(TILE)/final.gds $(TOP_ECO)/final.gds g125-sources
 RESET_LEF_PAIRS = $(HANDOFF)/rzfp_tile.lef:$(G125)/tile/handoff/rzfp_tile.lef \
   $(TOP_ECO_HANDOFF)/rzfp_top.lef:$(TOP_RESET_HANDOFF)/rzfp_top.lef \
   $(TOP_ECO_HANDOFF)/rzfp_top.lef:$(G125)/top_reset/handoff/rzfp_top.lef
-lef-check-reset: $(HANDOFF)/views.done $(TOP_ECO_HANDOFF)/views.done
+lef-check-reset: $(HANDOFF)/views.done $(TOP_ECO_HANDOFF)/views.done $(TOP_RESET_HANDOFF)/views.done g125-sources
+	+@$(MAKE) --no-print-directory gds-g125-reset
 	@$(MAKE) --no-print-directory lef-check-g125 LEF_PAIRS="$(RESET_LEF_PAIRS)"
 
 # Both grades are built side by side, each on its own threads, since their
@@ -201,7 +204,12 @@ signoff-grades:
 	$(MAKE) --no-print-directory lef-check-reset || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-grades: a step failed"; fi; exit $$status
 
-# Each grade's package, read back, and the read-back on damaged copies
+# Each grade's package, read back, and the read-back on damaged copies.
+# The packages take what make signoff-grades made and nothing else can:
+# sign-off's reports, the clock figures, the flat timing summary and sign-off's
+# parasitics of the final levels. scripts/release.sh stops on a file that is
+# missing and names it, so the release line runs these only after
+# signoff-grades has passed (its three makes joined by &&).
 release-grades:
 	+@$(MAKE) --no-print-directory release && $(MAKE) --no-print-directory release-g125-reset
 release-check-grades:

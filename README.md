@@ -73,7 +73,7 @@ side, checks the ECOs' starts against the released sums, signs off all four
 levels with the release bars and the project's own checks, and gathers and
 reads back both packages (runs/r29-release-1.3.rst):
 
-    make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release; make release-grades THREADS=8; make release-check-fails-grades THREADS=8
+    make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release && make release-grades THREADS=8 && make release-check-fails-grades THREADS=8
 
 Every level of both grades gives **SIGNOFF PASS** with the release bars,
 the ECOs' [frozen] and equivalence checks included (tile, top-eco,

@@ -15,8 +15,8 @@ register map, the pins, the outlines and every cycle count are unchanged.
 Build and sign-off
 ------------------
 
-A clean checkout of commit 8669dc2 was rebuilt with an empty build folder
-by one command line (runs/r29-release-1.3.rst)::
+A clean checkout of commit f96c080 was rebuilt with an empty build folder
+by one command line, which exited with status 0 (runs/r30-release-1.3.rst)::
 
   make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release && make release-grades THREADS=8 && make release-check-fails-grades THREADS=8
 
@@ -31,14 +31,11 @@ checks included, and signoff/pending is empty::
 
 The project's own checks on the final levels of both grades passed, and so
 did the reset proof with its two failing cases. The ECOs' starts were
-rebuilt, and release 1.1's tile and top and release 1.2's tile matched
-their sums, but the command line exited with status 2 because the check
-found no GDS of release 1.2's top, which nothing in it had streamed. That
-GDS was streamed in the same build folder afterwards and checked
-(runs/r29-release-1.3.rst), and the target now builds it first. Both
-tops' abstracts equal release 1.1's in outline and every pin. Both
-packages were gathered and read back, and the read-back and the standalone
-SDC's check failed as they must on their damaged copies.
+rebuilt, and release 1.1's tile and top and release 1.2's tile and top
+matched their sums. Both tops' abstracts equal release 1.1's in outline
+and every pin. Both packages were gathered and read back, and the
+read-back and the standalone SDC's check failed as they must on their
+damaged copies.
 
 What changed
 ------------

@@ -51,3 +51,7 @@ r29-tile-release,2026-12-23,tile,sign-off with release bars (release 1.3; make s
 r29-top-release,2026-12-23,top,sign-off of the reset ECO's top at 909 ps with release bars (release 1.3; make signoff-grades; clean checkout),42.2 (SS),0.0,7.05 (FF),0,0,51381,9585.1
 r29-tile-g125-release,2026-12-23,tile,sign-off of the 1.25 GHz grade with release bars (release 1.3; make signoff-grades; clean checkout),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
 r29-top-g125-release,2026-12-23,top,sign-off of the reset ECO's top at 800 ps with release bars (release 1.3; make signoff-grades; clean checkout),17.8 (SS),0.0,7.06 (FF),0,0,52022,9853.9
+r30-tile-release,2026-12-24,tile,sign-off with release bars (release 1.3; make signoff-grades; clean checkout of f96c080),27.8 (SS),0.0,7.85 (FF),0,0,39057,5765.0
+r30-top-release,2026-12-24,top,sign-off of the reset ECO's top at 909 ps with release bars (release 1.3; make signoff-grades; clean checkout of f96c080),42.2 (SS),0.0,7.05 (FF),0,0,51381,9585.1
+r30-tile-g125-release,2026-12-24,tile,sign-off of the 1.25 GHz grade with release bars (release 1.3; make signoff-grades; clean checkout of f96c080),18.2 (SS),0.0,5.37 (FF),0,0,39655,5826.0
+r30-top-g125-release,2026-12-24,top,sign-off of the reset ECO's top at 800 ps with release bars (release 1.3; make signoff-grades; clean checkout of f96c080),17.8 (SS),0.0,7.06 (FF),0,0,52022,9853.9

@@ -19,7 +19,7 @@ grades with one footprint: 1.1 GHz and 1.25 GHz, both at release 1.3.
 | 1.0 | 4a64543 | runs/r22-release.rst | doc/release-1.0.rst |
 | 1.1 | 054de68 | runs/r24-release-1.1.rst | doc/release-1.1.rst |
 | 1.2 | 87cbbcf | runs/r27-release-1.2.rst | doc/release-1.2.rst |
-| 1.3 | 8669dc2 | runs/r29-release-1.3.rst | doc/release-1.3.rst |
+| 1.3 | f96c080 | runs/r30-release-1.3.rst | doc/release-1.3.rst |
 
 Each release is named by its commit, and the repository holds no tags.
 Release 1.1 adds CTRL bit 3, which raises irq while a start is ignored or
@@ -67,11 +67,12 @@ so a start written as the reset falls is launched with its whole
 configuration or not at all (runs/r28-reset-eco.rst). Each grade's top
 takes the change as a functional ECO on its released routed database,
 release 1.1's at 909 ps and release 1.2's at 800 ps, and the tiles are
-those releases' own. A clean checkout of commit 8669dc2 was rebuilt with an
+those releases' own. A clean checkout of commit f96c080 was rebuilt with an
 empty build folder by one command line, which builds both grades side by
 side, checks the ECOs' starts against the released sums, signs off all four
 levels with the release bars and the project's own checks, and gathers and
-reads back both packages (runs/r29-release-1.3.rst):
+reads back both packages (runs/r30-release-1.3.rst). The line exited with
+status 0:
 
     make signoff-grades THREADS=8 SIGNOFF_FLAGS=--release && make release-grades THREADS=8 && make release-check-fails-grades THREADS=8
 
@@ -83,8 +84,8 @@ README's pictures show those releases' routed tops.
 
 ## Targets and results
 
-Both columns come from release 1.3's run, r29-release-1.3, on the layouts
-of commit 8669dc2, unless the last column names another run. Release 1.3's
+Both columns come from release 1.3's run, r30-release-1.3, on the layouts
+of commit f96c080, unless the last column names another run. Release 1.3's
 tops are release 1.1's and release 1.2's with three cells added, and r24
 and r27 give the figures of those releases. The grade's targets are the specification's at 800 ps (the
 plan, section The 1.25 GHz grade). Figures that rest on the SRAMs or on the
@@ -97,27 +98,27 @@ tiles' power use their typical-only views and are estimates.
 | pivot loop, owner's dg_valid to every tile's pv_valid | at most 14 cycles | 13 on every pivot (529 pivots) | 13 on every pivot (550 pivots) | r20, r27 |
 | bit-exact precoder on every bench case | every word | top 11 of 11 runs, tile 10 of 10; gate level 22 of 22 and 20 of 20 | top 11 of 11, tile 11 of 11; gate level 22 of 22 at both | r24, r27 |
 | start-error interrupt (release 1.1) | as the interface description | run irq_errors and the bus-side unit bench pass; six start-error cases caught (`make mutants-start-error`) | run irq_errors passes | r23, r24, r27 |
-| hresetn's fall taken into hclk (release 1.3) | the interface, section Resets | proof passes; fails on the sources before the patch and on sign-off's surviving mutant of it | the same | r28, r29 |
-| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r29 |
-| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r29 |
+| hresetn's fall taken into hclk (release 1.3) | the interface, section Resets | proof passes; fails on the sources before the patch and on sign-off's surviving mutant of it | the same | r28, r30 |
+| RTL line / branch coverage | 90% | tile 99.0% / 98.0%, top 99.2% / 98.3% | tile 99.0% / 98.0%, top 99.2% / 98.3% | r30 |
+| mutants caught, all / control | 85% / 70% | tile 93.3% / 75.0%, top 86.7% / 85.0% | tile 93.3% / 75.0%, top 86.7% / 85.0% | r30 |
 | outline and pins | 1.1: fixed at RTL freeze; 1.2: release 1.1's | tile 146 x 113.6 um, die 624 x 293.2 um, 10 um channels | equal to release 1.1's, every pin (552 tile, 418 top) | r15, r27 |
-| utilization, tile | 62% at RTL freeze | 62.1% routed | 62.5% routed | r29 |
-| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | tile +18.2 ps, top +17.8 ps | r29 |
-| period at zero setup slack | | tile 881 ps, top 867 ps | tile 782 ps, top 782 ps | r29 |
-| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | tile +5.37 ps, top +7.06 ps | r29 |
+| utilization, tile | 62% at RTL freeze | 62.1% routed | 62.5% routed | r30 |
+| setup slack at SS, sign-off | at least 0 | tile +27.8 ps, top +42.2 ps | tile +18.2 ps, top +17.8 ps | r30 |
+| period at zero setup slack | | tile 881 ps, top 867 ps | tile 782 ps, top 782 ps | r30 |
+| hold slack at FF, sign-off | at least 0 | tile +7.85 ps, top +7.05 ps | tile +5.37 ps, top +7.06 ps | r30 |
 | flat timing across both levels, routed, both modes, sign-off's parasitics | clean | setup +27.7 ps at SS, hold +7.1 ps at FF | setup +15.2 ps at SS, hold +5.4 ps at FF; the top's port paths reported apart | r24, r27 |
 | ring-link hold at FF, worst link, flat | at least 0 | +100.7 ps (tile 1 to 2) | +91.2 ps (tile 1 to 2) | r24, r27 |
 | setup / hold uncertainty | 27 / 8 ps | in every SDC | in every SDC | constraints/ |
 | root pin to any flop, SS | 650 ps | 486.8 ps (routed, flat) | 519.0 ps (routed, flat) | r24, r27 |
 | tap arrival spread, SS / FF | 20 ps | 11.2 / 9.0 ps from the H-tree script alone | 19.9 / 16.5 ps from the H-tree script alone | r24, r27 |
 | skew within a tile / tile to tile, SS | 60 / 120 ps | 21.9 / 33.2 ps (routed, flat) | 30.6 / 50.5 ps (routed, flat) | r24, r27 |
-| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | 3.9% tile, 4.4% top | r29 |
-| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | 22.0% tile, 16.3% top | r29 |
-| cell area | | 5,765.0 um2 tile, 9,585.1 um2 top | 5,826.0 um2 tile, 9,853.9 um2 top | r29 |
-| power at the grade's clock (estimate) | | 67.0 mW tile, 548.7 mW top | 74.2 mW tile, 607.9 mW top | r29 |
-| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top 1.36% on the worse rail (estimates) | tile 0.53%, top 1.51% on the worse rail (estimates) | r29 |
-| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | pass, pass, 0 at both levels | r29 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (tile, top-eco), with the release bars | SIGNOFF PASS at both levels (tile-g125, top-g125), with the release bars | r29 |
+| hold buffers, share of cell area | under 7% | 4.2% tile, 4.4% top | 3.9% tile, 4.4% top | r30 |
+| SLVT share of cells | at most 35% | 10.4% tile, 11.1% top | 22.0% tile, 16.3% top | r30 |
+| cell area | | 5,765.0 um2 tile, 9,585.1 um2 top | 5,826.0 um2 tile, 9,853.9 um2 top | r30 |
+| power at the grade's clock (estimate) | | 67.0 mW tile, 548.7 mW top | 74.2 mW tile, 607.9 mW top | r30 |
+| static IR drop, tile / top | 1% / 2% per rail | tile 0.42%, top 1.36% on the worse rail (estimates) | tile 0.53%, top 1.51% on the worse rail (estimates) | r30 |
+| DRC, LVS, router violations | clean | pass, pass, 0 at both levels | pass, pass, 0 at both levels | r30 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (tile, top-eco), with the release bars | SIGNOFF PASS at both levels (tile-g125, top-g125), with the release bars | r30 |
 | CI from a clean clone | 30 minutes | 43 minutes on commit 8dd4f73, beside a release run; not timed alone | the same run | README, section Using the repository |
 
 ## RTL freeze
@@ -196,12 +197,6 @@ net of the bus side.
 
 Nothing is pending. These weaknesses stand with the pass:
 
-- Release 1.3's command line exited with status 2: every level passed
-  sign-off, but the check of the ECOs' starts found no GDS of release 1.2's
-  top, which nothing in the command line had streamed. It was streamed and
-  checked in the same build folder afterwards (r29), and
-  `make reset-start-check` now builds it first (commit 0fe3186).
-
 - The sign-off command's bench does not catch the new reset register stuck
   at 0 in the OR (survivor 28 of the top's mutants), since it drives
   hresetn clear of the edges. The project's proof catches it
@@ -264,8 +259,8 @@ Nothing is pending. These weaknesses stand with the pass:
 | `make routed-images` | the pictures of both routed levels of release 1.0 in doc/; `make routed-image-top-eco` draws release 1.1's top |
 | `make check-routed` | the gate on the final database of both levels |
 | `make equivalence-final` | the final netlists of both levels against the RTL |
-| `make signoff-grades` | release 1.3's whole sign-off: both grades built side by side, then for each grade the sign-off command on the tile and on the reset ECO's top, the project's own checks and the reset proof with its failing cases (`make signoff-reset`, `make signoff-g125-reset`), the ECOs' starts against releases 1.1 and 1.2's sums (`make reset-start-check`) and the tops' abstracts against release 1.1's (`make lef-check-reset`); `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make release-grades release-check-fails-grades` | release 1.3's two packages (build/release, build/g125/release) with their read-back, and the read-back and SDC check on damaged copies |
+| `make signoff-grades` | release 1.3's whole sign-off: both grades built side by side, then for each grade the sign-off command on the tile and on the reset ECO's top, the project's own checks and the reset proof with its failing cases (`make signoff-reset`, `make signoff-g125-reset`), the ECOs' starts against releases 1.1 and 1.2's sums (`make reset-start-check`) and the tops' abstracts against release 1.1's (`make lef-check-reset`), each of which builds every file that it reads; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make release-grades release-check-fails-grades` | release 1.3's two packages (build/release, build/g125/release) with their read-back, and the read-back and SDC check on damaged copies; they take sign-off's reports and the checks' outputs from a passing `make signoff-grades`, and stop on a file that is missing |
 | `make gds-reset gds-g125-reset` | the reset ECO on each grade's routed top (build/top_reset, build/g125/top_reset) with GDS and hand-off views |
 | `make check-reset-assertion check-reset-assertion-fails` | the proof that hresetn's fall reaches no register but bus_reset_seen_n, on the patched sources, and its failure on the sources before the patch and on the patch with that register stuck at 0 |
 | `make signoff` | release 1.1's whole sign-off: the tile and release 1.0's top rebuilt to GDS and checked against 1.0's sha256 sums, the ECO on the top, then the sign-off command on the tile and on the ECO's top and the project's own checks on both final levels, the flat timing summary on sign-off's parasitics included; `SIGNOFF_FLAGS=--release` adds the command's release bars |
